@@ -1,0 +1,30 @@
+# ---------------------------------------------------------------------------
+# kc_bank.limits.toml : key bank partition limits
+# ---------------------------------------------------------------------------
+kind  = "block"
+kit   = "asap7"
+cells = 40000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer        = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw = { fakeram7_128x64 = 2.0, fakeregfile_128x64 = 3.0 }
+
+# core clock
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 0.8333
+uncertainty_ns = [0.010, 0.025]
+
+# scan shift
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.010, 0.025]

@@ -1,0 +1,27 @@
+# ---------------------------------------------------------------------------
+# kc_lookup.limits.toml : lookup/replay partition limits
+# ---------------------------------------------------------------------------
+kind  = "block"
+kit   = "asap7"
+cells = 42000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer        = "M6"
+top_supply_layer = "M6"
+
+# core clock
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 0.8333
+uncertainty_ns = [0.010, 0.025]
+
+# scan shift
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.010, 0.025]
