@@ -1,0 +1,269 @@
+# ---------------------------------------------------------------------------
+# Makefile : builds every level from RTL to layout, with checks
+# ---------------------------------------------------------------------------
+
+LEVELS  := kc_bank kc_lookup kc_slice
+LEVEL   ?= kc_bank
+THREADS ?= 8
+SEED    ?= 1
+VT      ?= LVT RVT SLVT
+BUILD   ?= build
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: FORCE all ci check model signoff
+
+# ===========================================================================
+# RTL by level
+# ===========================================================================
+
+SECDED      := rtl/kc_secded_enc.sv rtl/kc_secded_syndrome.sv rtl/kc_secded_correct.sv rtl/kc_secded_dec.sv
+kc_bank_RTL := rtl/kc_pkg.sv rtl/kc_clock_gate.sv rtl/kc_tag_ram.sv rtl/kc_counter_ram.sv $(SECDED) \
+               rtl/kc_bank_hash.sv rtl/kc_bank_tag_match.sv rtl/kc_bank.sv
+kc_lookup_RTL := rtl/kc_pkg.sv rtl/kc_clock_gate.sv $(SECDED) rtl/kc_update_table.sv rtl/kc_lookup.sv
+kc_slice_RTL  := rtl/kc_pkg.sv $(filter-out rtl/kc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# partitions are black boxes at the top
+kc_slice_BOXES := kc_bank kc_lookup
+
+# memories by level
+kc_bank_MACROS := fakeram7_128x64 fakeregfile_128x64
+
+# ===========================================================================
+# Stages and their inputs
+# ===========================================================================
+
+STAGES      := synth floorplan gplace place cts route eco final
+prev_floorplan := synth
+prev_gplace    := floorplan
+prev_place     := gplace
+prev_cts       := place
+prev_route     := cts
+prev_eco       := route
+prev_final     := eco
+
+# The level's script for a stage, else the shared one. The shared clock tree
+# and ECO stages source the level's own part (clock.tcl, eco.tcl).
+stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/stages/$(2).tcl)
+part_cts     = clock
+part_eco     = eco
+stage_part   = $(if $(part_$(2)),$(wildcard flow/$(1)/$(part_$(2)).tcl))
+
+FLOW_COMMON  = flow/run.tcl $(sort $(wildcard flow/lib/*.tcl)) tools/tools.mk $(PNR_HOOKS)
+SDC_FUNC     = constraints/$(1).func.sdc
+SDC_SHIFT    = constraints/$(1).shift.sdc
+
+# Files of other levels that a stage reads: the lookup/replay floorplan lines
+# its pins up with the bank's, and the top places the partitions' abstracts
+# and times them by their views.
+kc_lookup_floorplan_reads = $(BUILD)/kc_bank/floorplan.def
+kc_slice_floorplan_reads  = $(foreach block,$(kc_slice_BOXES),$(BUILD)/$(block)/$(block).lef)
+kc_slice_stage_reads      = $(foreach block,$(kc_slice_BOXES),$(foreach corner,$(CORNERS),$(BUILD)/$(block)/$(block)_$(corner).lib))
+stage_reads  = $($(1)_$(2)_reads) $($(1)_stage_reads)
+stage_needs  = $(patsubst %.def,%.odb,$(call stage_reads,$(1),$(2)))
+
+synth_inputs = $($(1)_RTL) $(call SDC_FUNC,$(1)) $(SYNTH_SCRIPT) tools/tools.mk
+synth_settings = VT=$(VT) DONT_USE=$(DONT_USE) BOXES=$($(1)_BOXES) $(SYNTH_VERSION)
+pnr_inputs   = $(FLOW_COMMON) flow/$(1)/setup.tcl $(call stage_script,$(1),$(2)) $(call stage_part,$(1),$(2)) \
+               $(call SDC_FUNC,$(1)) $(if $(filter final,$(2)),$(GDS_SCRIPT)) $(call stage_reads,$(1),$(2))
+pnr_settings = VT=$(VT) SEED=$(SEED) DONT_USE=$(PNR_DONT_USE) $(PNR_VERSION)
+
+# ===========================================================================
+# Content-hash stamps
+# ===========================================================================
+
+# $(1) level, $(2) stage, $(3) input files, $(4) settings, $(5) previous stage,
+# $(6) the stage's output.
+# The hash file is rewritten only when its content changes, so only a change
+# of content makes the stage stale. A hash that returns to the one of the
+# last build (kept as .done) takes the output's date, so nothing reruns. The
+# recipe runs under make -n too, so that a dry run shows what would run.
+define hash_rule
+$(BUILD)/$(1)/$(2).hash: FORCE $(if $(5),$(BUILD)/$(1)/$(5).hash)
+	+@mkdir -p $$(@D)/reports $$(@D)/logs
+	+@{ sha256sum $(3); echo '$(4)'; $(if $(5),cat $(BUILD)/$(1)/$(5).hash;) } > $$@.new
+	+@if cmp -s $$@.new $$@; then rm $$@.new; \
+	elif cmp -s $$@.new $(BUILD)/$(1)/$(2).done && test -f $(6); then mv $$@.new $$@; touch -r $(6) $$@; \
+	else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
+endef
+
+FORCE:
+
+# ===========================================================================
+# Synthesis
+# ===========================================================================
+
+define synth_rule
+$(call hash_rule,$(1),synth,$(call synth_inputs,$(1)),$(call synth_settings,$(1)),,$(BUILD)/$(1)/synth.v)
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
+	@echo "$(1) synth: log in $(BUILD)/$(1)/logs/synth.log"
+	@LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
+	LIBS="$(SLOW_LIBS)" DONT_USE="$(DONT_USE)" RTL="$($(1)_RTL)" \
+	BLACKBOXES="$($(1)_BOXES)" SDC=$(call SDC_FUNC,$(1)) \
+	$(SYNTH_RUN) > $(BUILD)/$(1)/logs/synth.log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/synth.log; exit 1; }
+	@python3 scripts/count_cells.py $(BUILD)/$(1)/synth.v | tee $(BUILD)/$(1)/reports/synth.count
+	@cp $(BUILD)/$(1)/synth.hash $(BUILD)/$(1)/synth.done
+
+$(1)-synth: $(BUILD)/$(1)/synth.v
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
+
+# ===========================================================================
+# Layout stages
+# ===========================================================================
+
+PNR_ENV = BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SEED=$(SEED) \
+	PLATFORM_DIR=$(PLATFORM_DIR) VT="$(VT)" DONT_USE="$(PNR_DONT_USE)" \
+	SLOW_LIBS="$(SLOW_LIBS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	SDC=$(call SDC_FUNC,$(1)) PNR_HOOKS=$(PNR_HOOKS)
+
+define pnr_rule
+$(call hash_rule,$(1),$(2),$(call pnr_inputs,$(1),$(2)),$(call pnr_settings,$(1)),$(prev_$(2)),$(BUILD)/$(1)/$(2).odb)
+
+$(BUILD)/$(1)/$(2).hash: | $(call stage_needs,$(1),$(2))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash | $(BUILD)/$(1)/$(if $(filter floorplan,$(2)),synth.v,$(prev_$(2)).odb)
+	@echo "$(1) $(2): log in $(BUILD)/$(1)/logs/$(2).log"
+	@LEVEL=$(1) STAGE=$(2) PREVIOUS=$(prev_$(2)) STAGE_SCRIPT=$(call stage_script,$(1),$(2)) $(call PNR_ENV,$(1)) \
+	$(PNR_RUN) -threads $(THREADS) flow/run.tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -40 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+	@$(call PNR_LOG_CHECK,$(BUILD)/$(1)/logs/$(2).log) || { rm -f $$@; exit 1; }
+	$(if $(filter final,$(2)),@$(call GDS_MERGE,$(1)))
+	@cp $(BUILD)/$(1)/$(2).hash $(BUILD)/$(1)/$(2).done
+	@cat $(BUILD)/$(1)/reports/$(2).summary
+
+$(1)-$(2): $(BUILD)/$(1)/$(2).odb
+endef
+
+$(foreach level,$(LEVELS),$(foreach stage,$(filter-out synth,$(STAGES)),$(eval $(call pnr_rule,$(level),$(stage)))))
+
+# plain stage names act on LEVEL
+$(STAGES) views: %: $(LEVEL)-%
+
+# ===========================================================================
+# GDS and hand-off views
+# ===========================================================================
+
+# The final layout is streamed with the platform's layer map, each cell
+# taken from its library's GDS and each hardened block from its own build.
+# The fake memories have no layout and stay empty.
+GDS_SCRIPT    := flow/gds.py
+GDS_ALLOW_EMPTY := fake.*
+GDS_MERGE = LEFS="$(KIT_LEFS) $(foreach macro,$($(1)_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	  $(foreach block,$($(1)_BOXES),$(BUILD)/$(block)/$(block).lef)" \
+	GDS_FILES="$(KIT_GDS) $(foreach block,$($(1)_BOXES),$(BUILD)/$(block)/final.gds)" \
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' LAYER_MAP=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	DEF=$(BUILD)/$(1)/final.def GDS=$(BUILD)/$(1)/final.gds \
+	$(KLAYOUT) -zz -r $(GDS_SCRIPT) > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+
+# Abstract and timing views of a partition, each corner in its own session,
+# because with several corners loaded every view gets the slow corner's
+# clock to output. VIEW_STAGE=place gives early views for the top.
+CORNERS    := slow typical fast
+VIEW_STAGE ?= final
+VIEW_LEVELS := kc_bank kc_lookup
+
+define views_rule
+$(call hash_rule,$(1),views,$(FLOW_COMMON) flow/$(1)/setup.tcl flow/stages/views.tcl $(call SDC_FUNC,$(1)),VIEW_STAGE=$(VIEW_STAGE) $(PNR_VERSION),$(VIEW_STAGE),$(BUILD)/$(1)/$(1).lef)
+
+$(BUILD)/$(1)/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) &: $(BUILD)/$(1)/views.hash | $(BUILD)/$(1)/$(VIEW_STAGE).odb
+	@for corner in $(CORNERS); do \
+	  echo "$(1) views: $$$$corner, log in $(BUILD)/$(1)/logs/views_$$$$corner.log"; \
+	  LEVEL=$(1) STAGE=views CORNER=$$$$corner VIEW_STAGE=$(VIEW_STAGE) $(call PNR_ENV,$(1)) \
+	  $(PNR_RUN) -threads $(THREADS) flow/stages/views.tcl > $(BUILD)/$(1)/logs/views_$$$$corner.log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/logs/views_$$$$corner.log; exit 1; }; \
+	  $(call PNR_LOG_CHECK,$(BUILD)/$(1)/logs/views_$$$$corner.log) || exit 1; \
+	done
+	@cp $(BUILD)/$(1)/views.hash $(BUILD)/$(1)/views.done
+
+$(1)-views: $(BUILD)/$(1)/$(1).lef
+endef
+
+$(foreach level,$(VIEW_LEVELS),$(eval $(call views_rule,$(level))))
+
+# ===========================================================================
+# Equivalence, early sign-off, pictures
+# ===========================================================================
+
+include tools/equiv.mk
+
+# early sign-off on the placed layout, or on another stage's
+EARLY_STAGE ?= place
+$(addsuffix -early,$(LEVELS)): %-early: $(BUILD)/%/$(EARLY_STAGE).odb
+	$(SIGNOFF) run -j $(THREADS) signoff/$*.toml --early $(BUILD)/$*/$(EARLY_STAGE).def --out $(BUILD)/signoff/$*.early
+
+# picture of the latest stage, or of IMAGE_STAGE
+$(addsuffix -image,$(LEVELS)): %-image:
+	@stage=$${IMAGE_STAGE:-$$(for s in $(STAGES); do test -f $(BUILD)/$*/$$s.def && echo $$s; done | tail -1)}; \
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$*/$$stage.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=runs/$*-$$stage.png \
+	  $(OPENROAD) -exit -no_init -no_splash flow/image.tcl > $(BUILD)/$*/logs/image.log 2>&1 && echo "runs/$*-$$stage.png"
+
+$(addsuffix -clean,$(LEVELS)): %-clean:
+	rm -rf $(BUILD)/$*
+
+# ===========================================================================
+# Checks
+# ===========================================================================
+
+# The plan measures placement density after global placement, so the check
+# reads that stage's layout. A level without one fails.
+CHECK_LEVELS ?= $(LEVELS)
+CHECK_RUN = PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+check:
+	@for level in $(CHECK_LEVELS); do \
+	  test -f $(BUILD)/$$level/gplace.def || { echo "check: $$level has no global placement to check"; exit 1; }; \
+	  CHECK_LEVEL=$$level CHECK_DEF=$(BUILD)/$$level/gplace.def $(CHECK_RUN) 2>&1 | grep -v '^\[INFO\|^read ' ; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+	@for level in $(CHECK_LEVELS); do \
+	  for case in $$(ls tests/cases/check_floorplan_$${level}_*.tcl 2>/dev/null); do \
+	    log=$(BUILD)/$$level/reports/$$(basename $$case .tcl).log; \
+	    if CHECK_LEVEL=$$level CHECK_DEF=$(BUILD)/$$level/gplace.def CHECK_EDIT=$$case $(CHECK_RUN) > $$log 2>&1; then \
+	      echo "check: bad case $$case passed"; exit 1; \
+	    fi; \
+	    echo "check: bad case $$case fails:"; grep '^FAIL' $$log || { echo "check: $$case stopped without a verdict"; exit 1; }; \
+	  done; \
+	done
+
+# ===========================================================================
+# Builds and integration
+# ===========================================================================
+
+all: $(addsuffix -place,$(LEVELS))
+
+# The key bank runs to global placement and is proved equal to its RTL; every
+# level's constraints pass early sign-off on what it has, a layout or its
+# synthesized netlist.
+ci: tools-check
+	$(MAKE) kc_bank-gplace
+	$(MAKE) kc_bank-equiv
+	$(MAKE) check CHECK_LEVELS=kc_bank
+	$(MAKE) kc_bank-early EARLY_STAGE=gplace
+	for level in $(LEVELS); do \
+	  test -f signoff/$$level.toml || { echo "ci: no sign-off configuration for $$level"; exit 1; }; \
+	  $(SIGNOFF) run -j $(THREADS) signoff/$$level.toml --only lock,design,bench || exit 1; \
+	done
+	for level in kc_lookup kc_slice; do \
+	  $(MAKE) $$level-synth && \
+	  $(SIGNOFF) run -j $(THREADS) signoff/$$level.toml --early $(BUILD)/$$level/synth.v --out $(BUILD)/signoff/$$level.early || exit 1; \
+	done
+
+# protocol models, outside CI
+model:
+	@ls model/*.m > /dev/null 2>&1 || { echo "model: no protocol model in model/"; exit 1; }
+	@mkdir -p $(BUILD)/model
+	@for spec in model/*.m; do \
+	  name=$$(basename $$spec .m); \
+	  rumur --output $(BUILD)/model/$$name.c $$spec && \
+	  cc -O2 -mcx16 -o $(BUILD)/model/$$name $(BUILD)/model/$$name.c -lpthread && \
+	  $(BUILD)/model/$$name || exit 1; \
+	done
+
+signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb) $(foreach level,$(VIEW_LEVELS),$(BUILD)/$(level)/$(level).lef)
+	for level in $(LEVELS); do $(SIGNOFF) run -j $(THREADS) signoff/$$level.toml --out $(BUILD)/signoff/$$level || exit 1; done

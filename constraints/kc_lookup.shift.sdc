@@ -1,0 +1,53 @@
+# ---------------------------------------------------------------------------
+# kc_lookup.shift.sdc : lookup/replay constraints, scan shift mode
+# ---------------------------------------------------------------------------
+# Times in ps, capacitance in fF.
+
+# ===========================================================================
+# Clock
+# ===========================================================================
+
+set period 10000
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# ===========================================================================
+# Derates
+# ===========================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ===========================================================================
+# Test mode
+# ===========================================================================
+
+# Shift: every scan flip-flop takes its scan input and the clock gates are open.
+set_case_analysis 1 [get_ports scan_en]
+
+# ===========================================================================
+# Drivers and loads
+# ===========================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# ===========================================================================
+# Ports
+# ===========================================================================
+
+# Every port keeps its functional place, with 30% of the slow shift cycle
+# outside.
+set port_share [expr {0.30 * $period}]
+set inputs [get_ports {req_* rst_n bank_res_* scan_in*}]
+set outputs [get_ports {wb_* rsp_* prb_* pro_* err_* scan_out*}]
+set_input_delay {*}$outside -max $port_share $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max $port_share $outputs
+set_output_delay {*}$outside -min 0 $outputs

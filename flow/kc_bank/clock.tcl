@@ -1,0 +1,100 @@
+# ---------------------------------------------------------------------------
+# clock.tcl : key bank clock tree with the macros on its leaves
+# ---------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set flavour [primary_flavour]
+
+# The tree runs on M5, not on the platform's average clock layer.
+set_wire_rc -clock -layer M5
+
+# ===========================================================================
+# Macro clock pins off the tree
+# ===========================================================================
+
+# The tree builder would give the six macros a tree of their own, clocked
+# well before the flip-flops. Their clock pins are taken off while the tree
+# is built and hung on its leaves afterwards.
+set macro_clocks {}
+foreach inst [macro_insts $::level_macros] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk rclk wclk}} {
+      lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "clock: [llength $macro_clocks] macro clock pins taken off the tree"
+
+# ===========================================================================
+# Tree
+# ===========================================================================
+
+clock_tree_synthesis \
+  -buf_list   [list BUFx4_ASAP7_75t_$flavour BUFx6f_ASAP7_75t_$flavour BUFx8_ASAP7_75t_$flavour] \
+  -root_buf   BUFx12f_ASAP7_75t_$flavour \
+  -max_slew   $::level_clock_slew \
+  -max_skew   $::level_clock_skew \
+  -no_inverters
+
+# ===========================================================================
+# Macros on the leaves
+# ===========================================================================
+
+# A leaf is a tree buffer that drives flip-flop clock pins and is reached
+# from the clock port through buffers alone, so never behind a clock gate.
+proc ungated_leaf {inst} {
+  set net [[$inst findITerm A] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set out [[$inst findITerm Y] getNet]
+  if {$out eq "NULL" || [$out getSigType] ne "CLOCK"} continue
+  set flops [llength [lmap iterm [$out getITerms] {
+    if {![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
+    set iterm
+  }]]
+  if {$flops && [ungated_leaf $inst]} {
+    lappend leaves [list $out {*}[$inst getLocation]]
+  }
+}
+if {![llength $leaves]} {
+  error "clock: the tree has no ungated leaf for the macros"
+}
+
+# Each macro clock pin joins the nearest leaf net.
+foreach entry $macro_clocks {
+  lassign $entry iterm old_net
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 1e30
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "clock: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [microns $best_distance]]
+}

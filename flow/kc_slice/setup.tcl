@@ -1,0 +1,69 @@
+# ---------------------------------------------------------------------------
+# setup.tcl : top-level settings for every stage
+# ---------------------------------------------------------------------------
+
+set ::level_top             kc_slice
+set ::level_macros          {}
+set ::level_blocks          {kc_bank kc_lookup}
+set ::level_clocks          {clk ring_clk}
+
+# floorplan
+# The west column, the strips, the middle channel and the channel west of
+# the lookup/replay partition are 44 rows or 220 sites, the most under
+# 12 um. The channel east of it takes up what the 2:1 outline leaves.
+set ::level_strip           11.88
+set ::level_channel         11.88
+set ::level_channel_max     12.0
+set ::level_channel_min     6.0
+set ::level_tap_distance    25
+set ::level_block_halo      {0.54 0.54}
+
+# partitions: instance, master, orientation, place in the plan's drawing
+set ::level_partitions {
+  u_bank0  {kc_bank   R0   north_west}
+  u_bank1  {kc_bank   MY   north_east}
+  u_bank2  {kc_bank   MX   south_west}
+  u_bank3  {kc_bank   R180 south_east}
+  u_lookup {kc_lookup R0   middle}
+}
+
+# layers
+set ::level_min_layer       M2
+set ::level_max_layer       M7
+set ::level_min_clock_layer M4
+set ::level_pin_layers      {top M5 bottom M5 left M4 right M4}
+
+# ports by edge, in order along the edge
+set ::level_pins {
+  left   {lkp_req_valid lkp_req_key_id* lkp_req_group lkp_req_addr* lkp_req_pn* lkp_req_tag*
+          lkp_ready lkp_rsp_valid lkp_rsp_hit lkp_rsp_drop* lkp_rsp_key_addr* lkp_rsp_tag*}
+  bottom {clk rst_n ring_clk ring_rst_n ring_in_valid ring_in_data* ring_out_valid ring_out_data*}
+  top    {scan_en test_mode scan_in* scan_out*}
+}
+
+# power grid
+# M7 straps cross the partitions and land on their M6 pins. M8 and M9
+# carry power alone, and the source points stand under bump pads 16 um
+# wide, every 50 um on each rail, with VDD and VSS bumps alternating.
+set ::level_m7_strap        {0.544 10.8}
+set ::level_m8_strap        {1.6 8.0}
+set ::level_m9_strap        {1.6 8.0}
+set ::level_bump_pitch      50.0
+set ::level_bump_width      16.0
+
+# scan: the top's chains follow the sixteen bank and six lookup chains
+set ::level_scan_enable     scan_en
+set ::level_scan_domains    {clk 4 ring_clk 1}
+set ::level_scan_first      22
+set ::level_chain_max       600
+set ::level_scan_skip       {*u_sync_*}
+
+# placement
+set ::level_place_density   0.60
+
+# The lookup ties the spare bits 63 to 55 of the counter word that the
+# banks write. Its timing view therefore has no arcs on those 36 outputs, and
+# the timer warns about them and about the ties into the banks' views. The
+# constraints hold those bits at 0.
+suppress_message STA 9716
+suppress_message STA 3793

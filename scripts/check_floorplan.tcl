@@ -1,0 +1,368 @@
+# ---------------------------------------------------------------------------
+# check_floorplan.tcl : placed design against the floorplan and scan targets
+# ---------------------------------------------------------------------------
+# CHECK_LEVEL=L CHECK_DEF=F [CHECK_EDIT=E.tcl] openroad -exit scripts/check_floorplan.tcl
+# CHECK_EDIT is sourced after the DEF is read, to damage a copy on purpose;
+# it may also set pending_file to read another list of open misses.
+
+if {![info exists ::env(CHECK_LEVEL)] || ![info exists ::env(CHECK_DEF)]} {
+  puts "check_floorplan: CHECK_LEVEL and CHECK_DEF must be set"
+  exit 2
+}
+set level $::env(CHECK_LEVEL)
+set def $::env(CHECK_DEF)
+set edit [expr {[info exists ::env(CHECK_EDIT)] ? $::env(CHECK_EDIT) : ""}]
+
+source flow/lib/floorplan.tcl
+source flow/lib/report.tcl
+source flow/lib/scan.tcl
+source flow/$level/setup.tcl
+
+# ===========================================================================
+# Design
+# ===========================================================================
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro $::level_macros {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $def
+if {$edit ne ""} {
+  source $edit
+}
+
+set block [ord::get_db_block]
+set failures 0
+
+# Misses listed in signoff/pending under a key of the project's own (no
+# colon), named LEVEL_ITEM, print as open and do not fail. A listed key
+# whose item passes fails, so that the row is removed.
+if {![info exists pending_file]} {
+  set pending_file signoff/pending
+}
+set listed {}
+if {[file exists $pending_file]} {
+  set in [open $pending_file]
+  foreach line [split [read $in] "\n"] {
+    set key [lindex [regexp -inline {^\S+} [string trim $line]] 0]
+    if {$key ne "" && ![string match "#*" $key] && [string first : $key] < 0} {
+      dict set listed $key [string trim [string range [string trim $line] [string length $key] end]]
+    }
+  }
+  close $in
+}
+
+proc verdict {name ok text} {
+  global failures listed level
+  set key ${level}_[string map {/ _} $name]
+  set open [dict exists $listed $key]
+  if {$ok && !$open} {
+    puts [format "PASS  %-22s %s" $name $text]
+  } elseif {$ok} {
+    puts [format "FAIL  %-22s %s; listed as %s in signoff/pending, remove the row" $name $text $key]
+    incr failures
+  } elseif {$open} {
+    puts [format "OPEN  %-22s %s; listed as %s" $name $text $key]
+  } else {
+    puts [format "FAIL  %-22s %s" $name $text]
+    incr failures
+  }
+}
+
+proc box_um {box} {
+  list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+}
+
+lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+
+# ===========================================================================
+# Placement density
+# ===========================================================================
+
+if {[info exists ::level_density]} {
+  set density [plan_density]
+  verdict density [expr {abs($density - $::level_density) <= 0.015}] \
+    [format "%.3f against the plan's %.2f (within 0.015)" $density $::level_density]
+}
+
+# ===========================================================================
+# Macros: orientation, one row, pin gaps
+# ===========================================================================
+
+# Pin edges: the macros' pins lie on their west edge in R0.
+set macros [macro_insts $::level_macros]
+if {[info exists ::level_macro_gap]} {
+  verdict macro_count [expr {[llength $macros] > 0}] "[llength $macros] macros"
+  set edges {}
+  set rows {}
+  foreach inst $macros {
+    set orient [$inst getOrient]
+    verdict orientation/[$inst getName] [expr {$orient in {R0 MY}}] $orient
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    lappend rows $y0
+    dict set edges [$inst getName] [list [expr {$orient eq "MY" ? "east" : "west"}] $x0 $y0 $x1 $y1]
+  }
+  set overlaps {}
+  dict for {name entry} $edges {
+    lassign $entry side x0 y0 x1 y1
+    dict for {other other_entry} $edges {
+      lassign $other_entry other_side ox0 oy0 ox1 oy1
+      if {$other ne $name && $ox0 < $x1 && $ox1 > $x0 && $oy0 < $y1 && $oy1 > $y0} {
+        lappend overlaps $name
+      }
+    }
+  }
+  verdict macro_overlap [expr {![llength $overlaps]}] "[llength $overlaps] macros overlap another"
+  set row_y [lsort -unique -real $rows]
+  verdict macro_row [expr {[llength $row_y] == 1}] "bottom edges at $row_y um"
+
+  # The row stands on the edge away from the command pins.
+  set command_edge [lindex $::level_pins 0]
+  set far [dict get {top bottom bottom top} $command_edge]
+  set far_y [expr {$far eq "bottom" ? $core_y0 : $core_y1}]
+  set row_edge [expr {$far eq "bottom" ? [lindex $row_y 0] : [tcl::mathfunc::max {*}[lmap e [dict values $edges] {lindex $e 4}]]}]
+  verdict macro_edge [expr {abs($row_edge - $far_y) < 0.5}] "row at $row_edge um, core $far edge at $far_y um"
+
+  dict for {name entry} $edges {
+    lassign $entry side x0 y0 x1 y1
+    set pin_x [expr {$side eq "east" ? $x1 : $x0}]
+    set room [expr {$side eq "east" ? $core_x1 - $x1 : $x0 - $core_x0}]
+    set facing 0
+    dict for {other other_entry} $edges {
+      if {$other eq $name} continue
+      lassign $other_entry other_side ox0 oy0 ox1 oy1
+      if {$oy1 <= $y0 || $oy0 >= $y1} continue
+      if {$side eq "east" && $ox0 >= $x1 && $ox0 - $x1 < $room} {
+        set room [expr {$ox0 - $x1}]
+        set facing [expr {$other_side eq "west"}]
+      }
+      if {$side eq "west" && $ox1 <= $x0 && $x0 - $ox1 < $room} {
+        set room [expr {$x0 - $ox1}]
+        set facing [expr {$other_side eq "east"}]
+      }
+    }
+    # A gap that two pin edges face must hold a gap for each.
+    set need [expr {$facing ? 2 * $::level_macro_gap : $::level_macro_gap}]
+    verdict pin_gap/$name [expr {$room >= $need - 1e-3}] [format "%.2f um on the %s side, %.1f needed" $room $side $need]
+  }
+}
+
+# ===========================================================================
+# Pins: sides and layers
+# ===========================================================================
+
+proc pin_side {x0 y0 x1 y1} {
+  global die_x0 die_y0 die_x1 die_y1
+  set tolerance 0.01
+  if {abs($y1 - $die_y1) < $tolerance} { return top }
+  if {abs($y0 - $die_y0) < $tolerance} { return bottom }
+  if {abs($x0 - $die_x0) < $tolerance} { return left }
+  if {abs($x1 - $die_x1) < $tolerance} { return right }
+  return inside
+}
+
+set wrong_side {}
+set wrong_layer {}
+set unplaced {}
+set checked 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set edge ""
+  dict for {candidate patterns} $::level_pins {
+    foreach pattern $patterns {
+      if {$edge eq "" && [string match $pattern $name]} {
+        set edge $candidate
+      }
+    }
+  }
+  set pins [$bterm getBPins]
+  if {![llength $pins]} {
+    lappend unplaced $name
+    continue
+  }
+  foreach bpin $pins {
+    foreach shape [$bpin getBoxes] {
+      set side [pin_side {*}[box_um $shape]]
+      set layer [[$shape getTechLayer] getName]
+      if {$edge ne "" && $side ne $edge} {
+        lappend wrong_side "$name ($side)"
+      }
+      if {$layer ne [dict get $::level_pin_layers $side]} {
+        lappend wrong_layer "$name ($layer on $side)"
+      }
+    }
+  }
+  incr checked
+}
+verdict pins_placed [expr {![llength $unplaced]}] "[llength $unplaced] without a pin [lrange $unplaced 0 4]"
+verdict pin_sides [expr {![llength $wrong_side]}] "$checked ports, [llength $wrong_side] off their edge [lrange $wrong_side 0 4]"
+verdict pin_layers [expr {![llength $wrong_layer]}] "[llength $wrong_layer] on another layer [lrange $wrong_layer 0 4]"
+
+# ===========================================================================
+# Layers of wires and supply pins
+# ===========================================================================
+
+set top_level [[[ord::get_db_tech] findLayer $::level_max_layer] getRoutingLevel]
+set too_high {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} continue
+      set layer [$wire getTechLayer]
+      if {[$layer getRoutingLevel] > $top_level} {
+        lappend too_high "[$net getName] [$layer getName]"
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+        lappend too_high "[$net getName] [[$shape getTechLayer] getName]"
+      }
+    }
+  }
+}
+verdict routing_layers [expr {![llength [lsort -unique $too_high]]}] \
+  "wires up to $::level_max_layer; above: [lrange [lsort -unique $too_high] 0 4]"
+
+set supply_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach shape [$bpin getBoxes] {
+      lappend supply_pins [[$shape getTechLayer] getName]
+    }
+  }
+}
+set supply_layers [lsort -unique $supply_pins]
+verdict supply_pins [expr {$supply_layers eq [list $::level_power_pin_layer]}] "supply pins on $supply_layers"
+
+# ===========================================================================
+# Scan chains
+# ===========================================================================
+
+# Follows a chain from its input port through buffers and scan inputs.
+proc chain_members {index} {
+  set block [ord::get_db_block]
+  set input [$block findBTerm "scan_in\[$index\]"]
+  set output [$block findBTerm "scan_out\[$index\]"]
+  if {$input eq "NULL" || $output eq "NULL"} {
+    return -code error "no ports for chain $index"
+  }
+  set net [$input getNet]
+  set members {}
+  for {set step 0} {$step < 100000} {incr step} {
+    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$index\]"] >= 0} {
+      return $members
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {$pin eq "SI" && [string match SDFH* $master]} {
+        lappend members $inst
+        set next [[$inst findITerm QN] getNet]
+        break
+      }
+      if {$pin eq "A" && [regexp {^(BUF|HB)} $master]} {
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      return -code error "chain $index breaks after [llength $members] flip-flops"
+    }
+    set net $next
+  }
+  return -code error "chain $index does not end"
+}
+
+set chain_count [tcl::mathop::+ {*}[dict values $::level_scan_domains]]
+set on_chains {}
+set chain 0
+dict for {domain count} $::level_scan_domains {
+  for {set i 0} {$i < $count} {incr i} {
+    if {[catch {chain_members $chain} members]} {
+      verdict chain/$chain 0 $members
+      incr chain
+      continue
+    }
+    set clocks [lsort -unique [lmap inst $members {clock_source [$inst findITerm CLK]}]]
+    set ok [expr {[llength $members] > 0 && [llength $members] <= $::level_chain_max && $clocks eq [list $domain]}]
+    verdict chain/$chain $ok "[llength $members] flip-flops (at most $::level_chain_max), clocked by $clocks, planned $domain"
+    foreach inst $members {
+      lappend on_chains [$inst getName]
+    }
+    incr chain
+  }
+}
+set scan_flops [lmap inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  $inst getName
+}]
+set plain [lmap inst [$block getInsts] {
+  if {![regexp {^DFF(H|L)Q} [[$inst getMaster] getName]]} continue
+  $inst getName
+}]
+verdict chains_cover [expr {[llength [lsort -unique $on_chains]] == [llength $scan_flops] && [llength $on_chains] == [llength $scan_flops]}] \
+  "[llength $on_chains] of [llength $scan_flops] scan flip-flops on $chain_count chains, each once"
+verdict plain_flops [expr {![llength $plain]}] "[llength $plain] flip-flops without scan [lrange $plain 0 4]"
+
+# ===========================================================================
+# Top outline and channels
+# ===========================================================================
+
+if {[info exists ::level_partitions]} {
+  set width [expr {$die_x1 - $die_x0}]
+  set height [expr {$die_y1 - $die_y0}]
+  verdict outline [expr {abs($width - 2 * $height) <= 0.27}] [format "%.2f x %.2f um, 2:1 within a row" $width $height]
+
+  set parts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::level_partitions} {
+      lappend parts [box_um [$inst getBBox]]
+    }
+  }
+  verdict partitions [expr {[llength $parts] > 0}] "[llength $parts] partitions placed"
+  # Each side of a partition faces a channel up to the next partition or the
+  # core edge, and every such channel is held to the limit.
+  set widest 0.0
+  foreach a $parts {
+    lassign $a ax0 ay0 ax1 ay1
+    set west [expr {$ax0 - $core_x0}]
+    set east [expr {$core_x1 - $ax1}]
+    set south [expr {$ay0 - $core_y0}]
+    set north [expr {$core_y1 - $ay1}]
+    foreach b $parts {
+      if {$a eq $b} continue
+      lassign $b bx0 by0 bx1 by1
+      if {$by0 < $ay1 && $by1 > $ay0} {
+        if {$bx0 >= $ax1} { set east [expr {min($east, $bx0 - $ax1)}] }
+        if {$bx1 <= $ax0} { set west [expr {min($west, $ax0 - $bx1)}] }
+      }
+      if {$bx0 < $ax1 && $bx1 > $ax0} {
+        if {$by0 >= $ay1} { set north [expr {min($north, $by0 - $ay1)}] }
+        if {$by1 <= $ay0} { set south [expr {min($south, $ay0 - $by1)}] }
+      }
+    }
+    set widest [tcl::mathfunc::max $widest $west $east $south $north]
+  }
+  verdict channels [expr {$widest <= 12.0 + 1e-3}] [format "widest channel %.2f um, at most 12" $widest]
+}
+
+# ===========================================================================
+# Verdict
+# ===========================================================================
+
+if {$failures} {
+  puts "check_floorplan: $level FAILED ($failures)"
+  exit 1
+}
+puts "check_floorplan: $level passed"
