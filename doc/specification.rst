@@ -1,0 +1,838 @@
+#####################
+Puku-KC Specification
+#####################
+
+=========
+1. Design
+=========
+
+Puku-KC is one slice of the wireless client key cache in a WLAN controller
+switch. It serves one 800 Gb/s decrypt pipeline, which sends at worst 1.19
+billion 64-byte frames per second. The slice answers one key lookup per cycle
+at 1.2 GHz. At the worst-case frame rate about one cycle in 120 is idle,
+which is 10 million idle cycles per second.
+
+A lookup carries a 48-bit transmitter address, a key ID, a 48-bit packet
+number, a group bit and a 16-bit tag. The slice returns hit, a drop reason and
+an 11-bit key-store address after a fixed 12 cycles. The decrypt pipeline
+holds each frame in a fixed delay line of at most 14 cycles, which leaves the
+latency a margin of two cycles.
+
+The table holds 1,024 entries in four key banks that form a d-left hash. Each
+bank hashes the address with a different GF(2) matrix into 128 buckets of
+two ways. An entry holds two key slots, so that the old and the new key both
+stay live through a rekey, and each slot has a 48-bit replay counter. The
+lookup/replay unit merges the four bank results, picks the slot by key ID,
+compares the packet number with the slot's counter through a bypass of the
+updates still in flight, and writes the counter back when it accepts the
+frame. A frame accepted on a newly installed slot asks for that slot to be
+promoted to current.
+
+An install engine takes commands from a 16-bit register ring at 250 MHz. It
+inserts, rekeys and deletes entries, writes the hash matrices and promotes
+slots, and it uses only the idle cycles of the lookup stream. An insert needs
+two idle cycles (a probe and a write), so the slice can install about five
+million keys per second even at the worst-case frame rate. At lower frame
+rates the ring sets the pace, since one insert takes eight ring frames (six
+argument writes, the command and the status read).
+
+The ports, result codes, entry encoding, ring registers and commands are
+specified in the Puku-KC Interface. This document covers the implementation.
+
+===========================
+2. Levels, Clocks and Modes
+===========================
+
+The design is hardened in three levels. The key bank is hardened once and
+placed four times, and the lookup/replay unit is hardened once. The top level
+holds the ring node, the install engine, the lookup interface registers and
+the bank fan-out registers. The levels are listed in the following table.
+
+=============  ==========  ==================  ===========  ==========
+Level          Module      Instances           Estimate     Density
+=============  ==========  ==================  ===========  ==========
+Top            kc_slice    1                   10,000       channels
+Key bank       kc_bank     u_bank0 to u_bank3  20,000 each  46%
+Lookup/replay  kc_lookup   u_lookup            21,000       50%
+Total                                          111,000      24 macros
+=============  ==========  ==================  ===========  ==========
+
+The estimate counts placed instances, which include taps, buffers, clock tree
+cells and macros and exclude fill and decap cells. Placement density is the
+standard-cell area of the scan netlist, taps included, over the core area less
+the macro area, measured after global placement. The utilisation figure of
+sign-off counts macros and taps over the whole core instead, and for a bank
+at 46% density it reads 61%. The floorplan check reports the density defined
+here.
+
+The two clocks are listed in the following table.
+
+==========  =========  ========  ==================================================
+Clock       Frequency  Period    Use
+==========  =========  ========  ==================================================
+clk         1.2 GHz    833.3 ps  all levels, the lookup and install datapath
+ring_clk    250 MHz    4.0 ns    ring node and ring side of the command handshake
+==========  =========  ========  ==================================================
+
+The clocks are asynchronous to each other. Each has an asynchronous
+active-low reset port, ``rst_n`` for ``clk`` and ``ring_rst_n`` for
+``ring_clk``.
+
+The sign-off modes are listed in the following table.
+
+======  ========================  ===================  ================================
+Mode    Static inputs             Clocks               Timed
+======  ========================  ===================  ================================
+func    scan_en 0, test_mode 0    clk 1.2 GHz,         setup and hold of all paths,
+                                  ring_clk 250 MHz     capture
+shift   scan_en 1, test_mode 1    both 100 MHz         scan shift through all chains
+======  ========================  ===================  ================================
+
+Timing is checked at the corners in the following table.
+
+=======  ==================  ===========  ===============================================
+Corner   Process and supply  Checks       Margins
+=======  ==================  ===========  ===============================================
+slow     SS, 0.63 V, 100 C   setup, hold  5% OCV, 25 ps setup and 10 ps hold uncertainty,
+                                          10% derate on the macros
+fast     FF, 0.77 V, 0 C     hold         5% OCV, 10 ps hold uncertainty
+typical  TT, 0.7 V, 25 C     power, IR    none
+=======  ==================  ===========  ===============================================
+
+The partitions route on M1 to M6. The top routes signals on M1 to M7 and uses
+M8 and M9 for power alone. At most 32% of the cells are SLVT.
+
+===========
+3. Pipeline
+===========
+
+A lookup request and an install-engine operation travel through one pipeline
+of fixed latency. The request is on the ports during cycle 0. Edge Ek is the
+rising edge of ``clk`` that begins cycle k, the registers of stage k are loaded
+at Ek, and the logic of cycle k follows them. The stages are listed in the
+following table.
+
+=====  ======  =============================================  ==============================================
+Edge   Level   Loaded at the edge                             Logic in the following cycle
+=====  ======  =============================================  ==============================================
+E1     top     west-edge input registers                      install merge, NOT_READY marking
+E2     top     fan-out registers, one copy beside each bank   flight to the partitions
+               and one for the lookup/replay unit
+E3     bank    input registers                                hash, macro address and enables, tag word
+                                                              encode
+E4     bank    tag and counter macros read, or tag written    macro clock to output, syndromes
+E5     bank    read words and syndromes                       correction, address compare per way, key ID
+                                                              match per slot
+E6     bank    compare results                                counter select by way, result code
+E7     bank    result registers at the bank outputs           flight across the channel
+E8     lookup  input registers of the four bank results       merge, slot pick, key-store address,
+                                                              update-table match
+E9     lookup  stage-9 registers                              bypass select, 48-bit compare, accept
+E10    lookup  response, write-back, promotion and probe      flight
+               registers, update-table entry
+E11    bank    counter macro written from the lookup's E10
+               registers, with no bank register in between
+E11    top     response register beside the lookup/replay     flight to the west column
+               partition
+E12    top     response registers at the west edge            ``lkp_rsp_*`` on the ports during cycle 12
+=====  ======  =============================================  ==============================================
+
+The lookup/replay unit takes the request fields from its fan-out copy at E2
+and delays them internally to meet the bank results at E8. The response path
+spends cycle 11 in a register beside the lookup/replay partition, which gives
+the flight to the west column a cycle to itself (section 9).
+
+3.1 Install Operations
+----------------------
+
+The install engine offers one operation at a time to the interface unit, which
+merges it into a cycle in which no request arrived (an empty E1 slot). An
+operation therefore takes the place of the missing request in each stage.
+The operation codes are OP_LOOKUP (0), OP_PROBE (1), OP_WRITE (2), OP_MATRIX
+(3) and OP_NONE (7), and only lookup slots produce a response.
+
+* A probe reads the tag word of each bank at the bucket of its address. The
+  lookup/replay unit returns the occupancy of each bucket and the matching
+  entry, if any, at E10.
+* A write stores a tag word in one bank and way at E4. It can also carry an
+  initial counter value in its packet-number field, which the lookup/replay
+  unit writes like a write-back (E10 into the update table, E11 into the
+  macro).
+* A matrix operation stores one 48-bit row of one bank's matrix and starts
+  that bank's sweep.
+
+Tag words are written only at E4 of an install operation's slot, so the
+requests behind it read the new word and the requests ahead have read the old
+one. Because the engine runs one operation at a time, it can probe in one idle
+slot and write in a later one with no other tag writer in between. The reset
+sweep and the matrix sweep are the only other writers of the macros. They run
+only while the table is disabled, when requests do not read the macros.
+
+3.2 Counter Bypass
+------------------
+
+The counter bypass is the one loop that must close in a single cycle. A
+request k cycles behind an accepted frame reads the counter macro at its E4,
+which is the writer's E(4+k). The writer writes at its E11, and a read and a
+write of one word at the same edge return the old word, so the reader misses
+the write for k up to 7. Each update therefore stays in the update table from
+its writer's E10 until the writer leaves cycle 16, which takes seven entries
+(writers in cycles 10 to 16). An entry holds a valid bit, the 11-bit
+key-store address and the 48-bit value, 420 flip-flops in all.
+
+In cycle 8 a request matches its key-store address against the table, which
+then holds the writers 2 to 8 cycles ahead, and selects the nearest match
+one-hot. The selected value is registered at E9. Cycle 9 holds only the
+comparison with the writer one cycle ahead, a 2:1 select of 48 bits and the
+48-bit compare. The nearest writer wins rather than the largest value, because
+an install can lower a counter. Counter initial values enter the table like
+write-backs, so a request behind an install never reads a stale counter, and
+the write-back of a request ahead of the install lands first.
+
+=====================
+4. Memories and Words
+=====================
+
+Each bank contains six macros, 24 in all, each behind a wrapper. The macros
+are listed in the following table.
+
+====================  ============  ========  ===============  =======  ============================
+Macro                 Size (um)     Per bank  Wrapper          Address  Content
+====================  ============  ========  ===============  =======  ============================
+fakeram7_128x64       16.72 x 21.6  2         kc_tag_ram       bucket   tag word of one way
+(single port)
+fakeregfile_128x64    8.36 x 33.6   4         kc_counter_ram   bucket   replay counter of one way
+(1R1W)                                                                  and slot
+====================  ============  ========  ===============  =======  ============================
+
+Both macros have only a typical timing view, and they are timed with a 10%
+derate. The timing figures that depend on them are therefore estimates. The
+simulation models are written by the project with the macro's module and pin
+names, because the kit's models are missing or have other ports. A read and a
+write of one word in the same cycle return the old word, in the 1R1W macro and
+in its model. The write mask of the 1R1W macro is tied high.
+
+The tag word is laid out as in the following table.
+
+=======  ====================================================
+Bits     Field
+=======  ====================================================
+47:0     transmitter address
+50:48    entry state
+52:51    slot 0 key ID
+53       slot 0 flag (1 group key, 0 pairwise key)
+55:54    slot 1 key ID
+56       slot 1 flag
+63:57    check bits over bits 56:0
+=======  ====================================================
+
+The counter word is laid out as in the following table.
+
+=======  ====================================================
+Bits     Field
+=======  ====================================================
+47:0     replay counter
+54:48    check bits over bits 47:0
+63:55    written as zero and not checked
+=======  ====================================================
+
+The code is an extended Hamming code, with six Hamming bits and an overall
+parity bit, over 57 or 48 data bits. The assignment of the check bits belongs
+to the encoder module and is not visible at the ports. The all-zero word is a
+valid codeword in both formats (an invalid entry and a counter of zero), and
+the sweeps write it. Syndromes are formed in cycle 4 and the correction is
+made in cycle 5.
+
+A single-bit error is corrected in the read path and is never written back. A
+tag word keeps it until the entry is written again, and a counter until its
+next write-back. A double-bit error makes a tag word unreadable, and it makes a
+counter unusable only if the bypass selects the macro value. The entry state
+codes and the slot rules are given in the Puku-KC Interface, section 6.
+
+========
+5. Units
+========
+
+The RTL has one module per file. The units are listed in the following table.
+
+==================  ======  =================================================================
+Module              Level   Function
+==================  ======  =================================================================
+kc_bank             bank    matrix registers, hash, macro wrappers, SEC-DED, tag compare,
+                            key ID match, counter select by way, counter write, sweep
+kc_lookup           lookup  bank merge, slot pick, update table, counter bypass and compare,
+                            write-back, promotion requests, probe results
+kc_iface            top     west-edge input and response registers, install merge, fan-out
+                            registers and reset distribution
+kc_install          top     insert, rekey, delete, matrix write, enable, promotion queue,
+                            least-loaded choice
+kc_ring_node        top     word forwarding, enumeration, ring-side registers
+kc_ring_sync        top     command and status handshake between ring_clk and clk
+kc_slice            top     instances and wiring
+==================  ======  =================================================================
+
+Kit cells, macros and shared code are reached only through the wrappers and
+the package in the following table.
+
+==================  =======================================================================
+Module              Function
+==================  =======================================================================
+kc_pkg              shared widths and codes
+kc_tag_ram          wrapper of fakeram7_128x64
+kc_counter_ram      wrapper of fakeregfile_128x64
+kc_clock_gate       wrapper of ICGx1_ASAP7_75t_R, test enable on scan_en
+kc_sync             two-stage synchroniser of plain flip-flops, one per bit
+kc_reset_sync       two DFFASRHQNx1_ASAP7_75t_R flip-flops, bypassed by test_mode
+kc_secded_enc       check-bit encoder
+kc_secded_dec       syndrome, correction and error flags
+==================  =======================================================================
+
+A hardened bank holds no bank index, and one layout serves all four
+positions. Its matrix rows are registers written by the install engine.
+
+===========================
+6. Clocking, Reset and Test
+===========================
+
+6.1 Clocks and Gating
+---------------------
+
+``clk`` enters at the south edge near the west end. The west-edge port
+registers get a short branch, and the rest of the tree is
+balanced across the top and the four partition copies (section 9).
+``ring_clk`` clocks only the ring node and the ring side of the handshake.
+
+Clock gates are used for the matrix registers, the update table and the idle
+pipeline stages. Valid bits are not behind a gate, and a gate whose
+registers have a reset is enabled while the reset is asserted, so that a
+synchronous reset takes effect at its first edge.
+
+All flip-flops in ``clk`` and ``ring_clk`` use a synchronous reset or none,
+because the ASAP7 scan flip-flops have no asynchronous reset. Pipeline data
+registers, the matrix rows and the synchroniser stages have no reset. Valid
+bits, state machines, counters and control registers have one.
+
+6.2 Crossings
+-------------
+
+The command handshake uses levels, with a four-phase request and acknowledge
+in each direction. The ring side raises a command request with the command
+fields held in registers. The core takes the command, acknowledges it and
+raises core-busy. When the command is done, the core raises a status request
+with the status fields, which the ring side copies into its registers and
+acknowledges. The core holds a status across a ring reset until it is
+acknowledged, and the ring side takes a status that arrives with no command
+outstanding in the same way. After a core reset the core takes no request
+that it has not first seen low. The crossings are listed in the following
+table.
+
+=================================  ==============  ===============================================
+Signal                             Direction       Method
+=================================  ==============  ===============================================
+rst_n                              port to clk     kc_reset_sync
+ring_rst_n                         port to ring    kc_reset_sync
+command request                    ring to clk     kc_sync
+command acknowledge                clk to ring     kc_sync
+command fields                     ring to clk     bus held until the core has taken it
+status request                     clk to ring     kc_sync, held until acknowledged
+status acknowledge                 ring to clk     kc_sync
+status fields                      clk to ring     bus held while the status request is high
+core-in-reset, core-busy, enable,  clk to ring     kc_sync, one per bit, levels
+ready, error bits
+=================================  ==============  ===============================================
+
+Each path from a launching register to the first synchroniser stage, or to
+the register that captures a held bus, has a maximum delay of one ``clk``
+period (833 ps), without clock latency, and no hold check. The command fields
+are loaded when the command starts and have no reset. They stay unchanged,
+also through a ring reset, until the next command, which cannot start before
+the core has acknowledged this one. The core takes them within three ``clk``
+cycles (2.5 ns) of the request.
+
+The synchronisers in this table are plain flip-flops without reset. They keep
+sampling through a reset of either domain, and a side that leaves reset sees
+the other side's present state.
+
+6.3 Resets
+----------
+
+Each reset port goes through ``kc_reset_sync`` in its clock domain, which
+asserts at once and releases at the second rising edge after the port rises.
+The synchronised core reset then passes one register stage in the top, with a
+copy for each partition and one for the core logic of the top, and reaches
+the core registers as a synchronous reset. The synchronised ring reset is
+used directly by the ring node and the ring side of the handshake. Both clocks
+must run while either reset is asserted.
+
+The effect of each reset is given in the following table.
+
+===============================  =======================  =======================  ===================
+State                            rst_n alone              ring_rst_n alone         both
+===============================  =======================  =======================  ===================
+lookup port                      no request accepted,     unaffected               as rst_n alone
+                                 requests in flight lost
+pipeline, update table,          cleared                  unaffected               cleared
+install engine, promotion queue
+table enable                     cleared                  unaffected               cleared
+tag and counter arrays           swept after release      unaffected               swept after release
+matrix rows                      kept                     kept                     kept
+error bits                       cleared                  kept                     cleared
+ring node and ring registers     running, report the      cleared, arriving        cleared
+                                 core in reset            words dropped
+command in progress              status CORE_RESET        completes if the core    lost, status NONE
+                                                          had taken it, status
+                                                          delivered after release
+===============================  =======================  =======================  ===================
+
+The matrix rows have no reset and survive a core reset. The rules that follow
+for software are given in the Puku-KC Interface, section 9.
+
+Let P be the first ``clk`` edge at which the synchroniser's first stage
+samples ``rst_n`` high. The synchronised reset is released after P+1, the
+distributed copies after P+2, and the first request accepted is the one
+sampled at P+3. Let Q be the first ``ring_clk`` edge at which the first stage
+samples ``ring_rst_n`` high. The ring node takes its first word at Q+2. In a
+simulation without delays, P and Q are the first edges after the port rises.
+In hardware a metastable first stage can move them one edge later.
+
+The minimum length of ``rst_n`` is derived in the following table. Time
+counts from the falling edge of ``rst_n``.
+
+=========================  ==================================================  ==============
+Step                       Requirement                                         Time
+=========================  ==================================================  ==============
+synchroniser               asserts without a clock edge and holds its output   none
+                           until two edges after rst_n rises
+distribution               every core register is reset by the second clk      covered by the
+                           edge, whatever the port's length                    synchroniser
+pipeline and update table  all valid bits are reset at one edge, so the 12     none
+                           stages and the 16-cycle life of an update do not
+                           lengthen the reset (they set the drain of DISABLE)
+handshake, ring side       core-in-reset reaches the ring side after one       3 ring_clk
+                           ring_clk of alignment and two synchroniser stages,  (12 ns)
+                           and the ring side records CORE_RESET and drops its
+                           request at the next edge
+handshake, core side       the dropped request passes the core's synchroniser  covered by the
+                           before the core's handshake logic leaves reset at   release
+                           P+3, and the core takes no request that it has not
+                           seen low after the reset
+margin                     skew between the clocks and a slow first stage      1 ring_clk
+                                                                               (4 ns)
+sweep                      restarts after release and takes 128 cycles, which  after release
+                           delays ENABLE, not the reset
+=========================  ==================================================  ==============
+
+``rst_n`` must therefore stay low for at least 16 ns, which is 4 ``ring_clk``
+cycles and rounds up to 20 ``clk`` cycles (16.7 ns).
+
+The minimum length of ``ring_rst_n`` is derived in the following table.
+
+===================  ==================================================  ==============
+Step                 Requirement                                         Time
+===================  ==================================================  ==============
+synchroniser         asserts without a clock edge, the ring node is      covered by the
+                     cleared at the first ring_clk edge                  synchroniser
+command outstanding  a request that has risen stands for at least one    none
+                     ring_clk cycle (4.8 clk cycles), longer than the
+                     three clk cycles that the core needs to take it,
+                     so it is taken, and a command whose request had
+                     not risen is lost
+core-busy            rises within 3 clk cycles of a request that rose    2 ring_clk
+                     before the reset and reaches the ring side within   (8 ns)
+                     3 ring_clk cycles more, 14.5 ns after the request,
+                     while the ring node takes words from 8 ns after
+                     ring_rst_n rises, so the low time must be at least
+                     6.5 ns
+margin               skew between the clocks and a slow first stage      1 ring_clk
+                                                                         (4 ns)
+===================  ==================================================  ==============
+
+``ring_rst_n`` must therefore stay low for at least 3 ``ring_clk`` cycles
+(12 ns), which rounds up to 15 ``clk`` cycles (12.5 ns).
+
+When both resets are asserted, each must meet its minimum, and they can be
+released in either order. At power-up both are asserted with both clocks
+running for at least 20 ``clk`` and 4 ``ring_clk`` cycles, which also fills
+the plain synchronisers with known values. After a core reset the banks sweep
+for 128 cycles from P+3, and ENABLE cannot complete before P+131.
+
+6.4 Test
+--------
+
+In the shift mode ``scan_en`` and ``test_mode`` are held at 1 and both clocks
+run at 100 MHz. ``test_mode`` switches each reset synchroniser's output to its
+port, so that the resets are controlled directly during test. The clock gates
+take ``scan_en`` as their test enable. The asynchronous flip-flops of the
+reset synchronisers are not on a chain. Capture is timed in the functional
+mode with ``scan_en`` at 0. The chains are given in section 11.
+
+============
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The top outline is a 2:1 rectangle with its long side east to west, and no
+channel is wider than 12 um. Over a partition the top can route only
+vertically on M7, so the east-west signals of the top run in the channels. The
+floorplan is drawn below, with die coordinates in um.
+
+::
+
+   152.28  +------+----------------------------------------------------------+
+           |      | north strip: request trunk, fan-out of banks 0 and 1     |
+   140.40  |      +----------------+----+----------+----+--------------------+
+           |      | bank 0   R0    |    |          |    | bank 1   MY        |
+           |west  | command north  |    | lookup   |    | command north      |
+           |column| macros south   |    | replay   |    | macros south       |
+    82.08  |      +----------------+    |          |    +--------------------+
+           |      | middle channel | ch |   R0     | ch | middle channel     |
+    70.20  |      +----------------+    |          |    +--------------------+
+           |      | macros north   |    |          |    | macros north       |
+           |      | command south  |    |          |    | command south      |
+           |      | bank 2   MX    |    |          |    | bank 3   R180      |
+    11.88  |      +----------------+----+----------+----+--------------------+
+           |      | south strip: fan-out of banks 2 and 3, install, ring     |
+     0.00  +------+----------------------------------------------------------+
+           0    11.88           125.93          178.63                    304.56
+                                     137.81          190.51
+
+The west column holds the lookup interface registers and the install merge.
+The request runs east in the north and south strips to fan-out registers
+beside the outer edge of each bank. Each bank faces the lookup/replay
+partition across a vertical channel, where its result and write-back pins line
+up with the lookup pins and the bank signals cross the channel straight. The
+middle channel carries the request fields, the responses, probe results and
+promotion requests between the lookup/replay partition and the west column.
+The install engine and the ring node sit in the south strip.
+
+7.2 Derived Sizes
+-----------------
+
+The sizes are derived from the bank macro row, the 2:1 outline and the
+densities. All sizes are whole numbers of rows (0.27 um) and sites
+(0.054 um). A channel of 12 um would be 44.4 rows. The channels are
+therefore 44 rows or 220 sites, 11.88 um.
+
+The bank macro row holds two tag macros and four counter macros, 66.88 um of
+macro width. Each macro has all its pins on its west edge (in R0), on M4, at a
+pitch of 0.144 um. Each pin edge faces a gap of 6 um that belongs to it alone,
+because each macro input needs hold buffers against the macro's 50 ps hold
+time at the fast corner. The macros stand back to back in pairs, in R0 and
+MY, so the row is 66.88 + 6 x 6 = 102.88 um wide. One way adds one tag macro,
+two counter macros and three gaps, 51.44 um.
+
+The bank width is the macro row plus a strip of at least 10.8 um (200 sites)
+at the edge that faces the lookup/replay partition, for the result registers
+and the write-back path, rounded up to a multiple of 0.432 um (eight sites and
+nine M5 tracks). That gives 114.048 um, 2,112 sites.
+
+With all five channels at 11.88 um, the outline is 2:1 when::
+
+  11.88 + 2 Wbank + 2 x 11.88 + Wlookup = 2 (3 x 11.88 + 2 Hbank)
+
+so Wlookup = 4 Hbank - 2 Wbank + 35.64 um. The bank height is taken in steps of
+2.16 um (eight rows and 45 M4 tracks), which give the following choices.
+
+============  ===============  =====================================================
+Bank height   Lookup width     Result
+============  ===============  =====================================================
+56.16 um      32.184 um        lookup/replay limited to 0.095 um2 per instance
+58.32 um      40.824 um        chosen
+60.48 um      49.464 um        both partitions larger than their densities need
+============  ===============  =====================================================
+
+The resulting sizes are given in the following table.
+
+===============  ====================  ==================  =======================
+Block            Size (um)             Rows x sites        Area (um2)
+===============  ====================  ==================  =======================
+key bank         114.048 x 58.32       216 x 2,112         6,651.3
+lookup/replay    40.824 x 128.52       476 x 756           5,246.7
+die              304.56 x 152.28       564 x 5,640         46,378.4
+channels         11.88                 44 rows, 220 sites
+===============  ====================  ==================  =======================
+
+The outline is 2:1 to the site. A bank has 4,805.4 um2 beside its macros (1,845.9
+um2), which holds 2,210.5 um2 of cells at 46%, an average of 0.111 um2 for
+each of 20,000 instances. The lookup/replay partition holds 2,623.4 um2 of
+cells at 50%, 0.125 um2 for each of 21,000 instances. The first synthesis
+measures both averages (to be measured). If either is larger, the bank height
+steps up by 2.16 um and the lookup width follows from the equation above. The
+top has 14,526.6 um2 of channel, of which about 1,100 um2 is cells. The
+channels are sized by their wires.
+
+The partitions are placed at the positions in the following table.
+
+=========  ===========  ========================  ====================================
+Instance   Orientation  Lower-left corner (um)    Command pins / result pins face
+=========  ===========  ========================  ====================================
+u_bank0    R0           11.880, 82.080            north strip / lookup (east)
+u_bank1    MY           190.512, 82.080           north strip / lookup (west)
+u_bank2    MX           11.880, 11.880            south strip / lookup (east)
+u_bank3    R180         190.512, 11.880           south strip / lookup (west)
+u_lookup   R0           137.808, 11.880           banks on both sides
+=========  ===========  ========================  ====================================
+
+7.3 Bank Interior
+-----------------
+
+In a bank drawn in R0 the command pins are on the north edge and the result
+and write-back pins on the east edge. The macro row stands along the south
+edge, which is the edge away from the command pins. The macro rows of all
+four copies then face the middle channel. From west to east the row holds the two
+tag macros and then the counter macros of way 0 and of way 1. The counter
+macros are nearest to the lookup/replay partition, because their write pins
+are driven from its E10 registers with no bank register in between. Macro
+origins are snapped to the site grid, and a back-to-back pair abuts within
+one site. A keep-out of 2 um runs along the top of each macro, and standard-cell
+rows start 35.64 um (132 rows) above the counter macros and 23.76 um (88 rows)
+above the tag macros. The rows in the 6 um gaps are too short for the usual
+tap insertion, and taps are placed in them explicitly.
+
+7.4 Pins and Tracks
+-------------------
+
+Partition pins are on M4 on the east and west edges and on M5 on the north and
+south edges. A bank has 200 pins on the edge that faces the lookup/replay
+partition (126 result, 74 write-back), one per six M4 tracks, and about 80 on
+its command edge. The lookup/replay partition has 400 bank pins on each side
+and about 270 more for the middle channel, which lie on its west edge around
+the middle channel. The four banks put about 1,100 signals across the top
+channels.
+
+Because bank heights are a multiple of 2.16 um and widths a multiple of
+0.432 um, the positions above put the M4 pins of all four copies on die
+tracks at 0.012 + 0.048 n um and their M5 pins at 0.036 + 0.048 n um, with the
+partition's tracks offset 0.012 um from its origin. The top's M5 tracks are
+therefore offset 0.036 um. The lookup/replay partition, which is placed once,
+offsets its M4 and M5 tracks by 0.036 um to land on the same die tracks.
+
+=============
+8. Power Grid
+=============
+
+Each partition has M1 and M2 rails on the rows, M5 and M6 straps, and power
+pins on M6. The macros connect at their M4 supply pins to the M5 straps. The
+top has M1 and M2 rails in its channels and straps on M7, M8 and M9, with M8
+and M9 for power alone. The M7 straps cross the partitions and land on their
+M6 pins.
+
+The static IR-drop limit of 3% per rail is shared between the levels, because
+their drops add. The shares are given in the following table, at the typical
+corner's 0.7 V.
+
+==========  ======  ========
+Level       Share   Drop
+==========  ======  ========
+partition   0.5%    3.5 mV
+top grid    2.5%    17.5 mV
+total       3.0%    21.0 mV
+==========  ======  ========
+
+Macro power for the drop is 2 mW for each single-port macro and 3 mW for each
+1R1W macro. That is 16 mW for a bank and 64 mW for the slice, or 1.38 W/mm2
+over the die before any logic, and 91 mA at 0.7 V. The logic power comes from
+the workload run (to be measured).
+
+The top grid is fed from source points on M9 that stand for the chip's bump
+array. Each point lies under a bump pad about 16 um wide, and the points of
+each rail are at most 50 um apart. At the derived outline each rail has six
+columns at 50 um (x = 27.28 um upwards for VDD, 52.28 um upwards for VSS) and
+three rows (y = 26.14, 76.14 and 126.14 um), 18 points per rail, which is
+about 5 mA per point from the macros alone. The integration notes state this
+pitch as an assumption.
+
+=================
+9. Timing Budgets
+=================
+
+9.1 Port Budgets
+----------------
+
+The port budgets are given in the following table. They count from the mean
+clock arrival at the port registers, as sign-off measures them.
+
+==============================  ========  ============  =====================
+Ports                           Clock     Outside       Left inside (setup)
+==============================  ========  ============  =====================
+lkp_req_* to E1 registers       clk       540 ps (65%)  268.3 ps
+E12 registers to lkp_rsp_*,     clk       540 ps (65%)  268.3 ps
+lkp_ready
+ring_in_* to ring registers     ring_clk  1.6 ns        2.375 ns
+ring registers to ring_out_*    ring_clk  1.6 ns        2.375 ns
+scan_in, scan_out (shift)       both      4.0 ns        5.975 ns
+==============================  ========  ============  =====================
+
+The inside figure is the period less the outside delay and 25 ps of setup
+uncertainty. The input and output registers of the lookup interface are
+placed at the west edge. The scan budget is set by the project at 40% of the
+shift period.
+
+9.2 Clock Latency in the Output Budget
+--------------------------------------
+
+The 268 ps behind an output must cover the launching register's clock to
+output delay, the port buffer and the wire, and any offset of that register's
+clock from the reference of the budget. Measured from the mean arrival at the
+port registers, the latency itself drops out and only the spread among them
+counts, which is held within 30 ps. The decrypt pipeline,
+however, is clocked by the chip, so the chip's tree must deliver its clock at
+the same arrival, and whatever latency the slice adds to its port registers
+must be matched there. Measured from the ``clk`` port, the latency counts in
+full. An ordinary balanced tree would match the west-edge registers to leaves
+inside the five hardened partitions, at a latency of the order of 200 ps,
+which would leave about 68 ps for the register and the buffer.
+
+The port registers (E1, E12 and ``lkp_ready``) are therefore clocked from a
+short branch taken from the ``clk`` port at the south-west corner, with a
+latency limit of 90 ps at the slow corner and a spread of at most 30 ps. Even
+against the ``clk`` port this leaves 178 ps, which covers a scan flip-flop's
+clock to output of about 95 ps and a port buffer into the 10 fF load of about
+57 ps at the slow corner (library tables at 20 ps slew), with about 25 ps for
+wire and OCV. The latency of this branch is a hand-off figure (to be
+measured).
+
+The rest of the tree arrives later. Cycle 11 absorbs the difference on the
+response path. The E11 register beside the lookup/replay partition shares its
+latency, and the path from E11 to the early E12 registers loses only the
+difference between the two branches, with a flight of about 130 um. On the
+request path the late fan-out registers gain the same difference for the
+flight from E1.
+
+9.3 Internal Budgets
+--------------------
+
+The internal paths that bind are listed in the following table.
+
+==================================  =====================================================
+Path                                Budget
+==================================  =====================================================
+E1 to E2 fan-out registers          one cycle, about 320 um from the middle of the west
+                                    column to the fan-out of bank 1 or bank 3
+E2 to bank E3                       one cycle over a short distance beside the bank
+macro clock to output               218 ps, 240 ps with derate, leaving about 550 ps in
+                                    cycle 4 for syndromes and wire after setup
+macro setup                         50 ps, 55 ps with derate
+E7 to lookup E8                     one cycle across an 11.88 um channel
+counter bypass (cycle 9)            one cycle, 2:1 select and compare of 48 bits
+lookup E10 to counter macro at E11  one cycle through two partition boundaries and the
+                                    channel, into the macro's write pins
+E10 to E11 to E12 response          one cycle each, see section 9.2
+==================================  =====================================================
+
+9.4 Partition Budgets
+---------------------
+
+The partition port budgets are derived from the first placed views and
+entered in the tables below. All figures are to be derived.
+
+The key bank budgets are given in the following table.
+
+==================================  ===========  ==========  ====================
+Ports                               Direction    Other end   Budget (ps)
+==================================  ===========  ==========  ====================
+req_* from the fan-out copy         input        top E2      to be derived
+res_* result registers              output       lookup E8   to be derived
+wb_* write-back to the macro pins   input        lookup E10  to be derived
+sweeping                            output       top         to be derived
+rst_n                               input        top         to be derived
+clock latency, clk to registers                              to be derived
+clock latency, clk to macro pins                             to be derived
+==================================  ===========  ==========  ====================
+
+The lookup/replay budgets are given in the following table.
+
+==================================  ===========  ==========  ====================
+Ports                               Direction    Other end   Budget (ps)
+==================================  ===========  ==========  ====================
+req_* from the fan-out copy         input        top E2      to be derived
+bank_res_* bank results             input        bank E7     to be derived
+wb_* write-back, one copy per bank  output       bank E11    to be derived
+rsp_* response                      output       top E11     to be derived
+prb_* probe result                  output       top         to be derived
+pro_* promotion request             output       top         to be derived
+err_* error events                  output       top         to be derived
+rst_n                               input        top         to be derived
+clock latency, clk to registers                              to be derived
+==================================  ===========  ==========  ====================
+
+=================
+10. Size and Ways
+=================
+
+The ways per bucket set the size. ``WAYS`` is planned at 2 and accepted from 1
+to 3, with 512 entries per way. The consequences of each value are given in
+the following table.
+
+======  =======  ======  ===============  ==========  ===========================
+WAYS    Entries  Macros  Key-store bits   Macro row   Floorplan
+======  =======  ======  ===============  ==========  ===========================
+1       512      12      11 (way bit 0)   51.44 um    bank narrows, redrawn
+2       1,024    24      11               102.88 um   as section 7
+3       1,536    36      12               154.32 um   bank and outline redrawn
+======  =======  ======  ===============  ==========  ===========================
+
+At 1 the way field stays one bit wide and is tied to 0, and the key-store
+address keeps its 11 bits. At 3 the macro row does not fit the 114 um bank.
+
+Cells are counted after the first synthesis and after the first placement.
+``WAYS`` is then set to the value whose relative errors against 111,000
+placed instances and 24 macros add up to the least, with N placed instances
+and M macros::
+
+  error = abs(N - 111,000) / 111,000 + abs(M - 24) / 24
+
+Because 1 and 3 start 0.5 behind on macros, 2 is kept unless its instance
+error exceeds that of another value by more than 0.5. The counts are entered
+in the following table, and the planned sizes in this document are then
+corrected to the measured counts.
+
+======  ==================  ==================  =================  ==============
+WAYS    Synthesis cells     Placed instances    Instance error     Total error
+======  ==================  ==================  =================  ==============
+1       to be measured      to be measured      to be measured     to be measured
+2       to be measured      to be measured      to be measured     to be measured
+3       to be measured      to be measured      to be measured     to be measured
+======  ==================  ==================  =================  ==============
+
+The chosen value and its reason are entered here after the first synthesis
+(to be decided).
+
+========
+11. Scan
+========
+
+Each partition has separate chains and scan ports, declared in its RTL and
+stitched in the layout. No chain mixes clock domains, and no chain holds more
+than 600 flip-flops. The chains are listed in the following table.
+
+=============  ======  ========  ===================  =========  ================  ================
+Level          Chains  Clock     Top ports            Capacity   Flip-flops        Longest chain
+=============  ======  ========  ===================  =========  ================  ================
+u_bank0        4       clk       scan_in[3:0]         2,400      to be measured    to be measured
+u_bank1        4       clk       scan_in[7:4]         2,400      to be measured    to be measured
+u_bank2        4       clk       scan_in[11:8]        2,400      to be measured    to be measured
+u_bank3        4       clk       scan_in[15:12]       2,400      to be measured    to be measured
+u_lookup       6       clk       scan_in[21:16]       3,600      to be measured    to be measured
+top            4       clk       scan_in[25:22]       2,400      to be measured    to be measured
+top            1       ring_clk  scan_in[26]          600        to be measured    to be measured
+=============  ======  ========  ===================  =========  ================  ================
+
+``scan_out`` uses the same bit numbers as ``scan_in``, 27 chains in all. The
+largest known register groups fit well, for example the update table (420
+flip-flops) and the bank matrix rows (336). At 100 MHz a chain of 600
+flip-flops shifts in 6 us.
+
+================
+12. Late Changes
+================
+
+Both late changes are prepared in the base design. ECO 1 adds the group-flag
+match in the bank between tag compare and counter select, so the request's
+group bit is a bank input from the start and the lookup/replay unit passes the
+spare result codes 6 and 7 through as drop reasons. ECO 2 adds a sticky
+multiple-hit flag and its mask in the top, read over the ring at the spare
+address 0x0C. The four bank results are therefore visible in the top at
+cycle 7, and the ring read path has a spare input that reads zero.
