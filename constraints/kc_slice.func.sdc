@@ -31,12 +31,11 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fa
 # Test mode
 # ===========================================================================
 
-# Sign-off holds scan enable and test mode off in this mode. The flow leaves
-# them free so that shift paths and the reset bypass get their repair.
-#
-# Both signed-off modes hold the two inputs constant, so their own paths are
-# never timed there. In the flow their setup at the functional clock is left
-# out as well, because it would only size a scan enable tree for 1.2 GHz.
+# Sign-off holds scan enable and test mode off in this mode and on in the
+# shift mode, so their own paths are never timed there. The flow leaves them
+# free, so that shift paths and the reset bypass get their hold repair, but
+# drops their setup at the functional clock, which would only size a scan
+# enable tree for 1.2 GHz.
 if {[info exists ::env(SIGNOFF_MODE)] || [info exists ::SIGNOFF_MODE]} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
@@ -129,13 +128,3 @@ set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency $period -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
-# The counter word leaves bits 63 to 55 zero, and the lookup/replay partition
-# ties them, which its timing view cannot show. They are held at 0 here so
-# that the bank pins they feed are not left unclocked.
-set spare_word_bits {}
-foreach bank {0 1 2 3} {
-  for {set bit 55} {$bit < 64} {incr bit} {
-    lappend spare_word_bits "u_bank$bank/wb_word\[$bit\]"
-  }
-}
-set_case_analysis 0 [get_pins $spare_word_bits]

@@ -94,13 +94,3 @@ set_max_delay -ignore_clock_latency 833.3 -from [get_clocks clk] -to [get_clocks
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
-# The counter word leaves bits 63 to 55 zero, and the lookup/replay partition
-# ties them, which its timing view cannot show. They are held at 0 here so
-# that the bank pins they feed are not left unclocked.
-set spare_word_bits {}
-foreach bank {0 1 2 3} {
-  for {set bit 55} {$bit < 64} {incr bit} {
-    lappend spare_word_bits "u_bank$bank/wb_word\[$bit\]"
-  }
-}
-set_case_analysis 0 [get_pins $spare_word_bits]

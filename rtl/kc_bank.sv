@@ -36,7 +36,7 @@ module kc_bank
   input  logic [WAY_BITS-1:0]      wb_way,
   input  logic                     wb_slot,
   input  logic [BUCKET_BITS-1:0]   wb_bucket,
-  input  logic [WORD_BITS-1:0]     wb_word,
+  input  logic [COUNTER_CODE_BITS-1:0] wb_word,
   output logic                     sweeping
 );
 
@@ -172,7 +172,7 @@ module kc_bank
   logic [WORD_BITS-1:0]   counter_write_word;
 
   assign counter_write_address = sweep_counters ? sweep_index : wb_bucket;
-  assign counter_write_word    = sweep_counters ? '0 : wb_word;
+  assign counter_write_word    = sweep_counters ? '0 : {{(WORD_BITS - COUNTER_CODE_BITS){1'b0}}, wb_word};
 
   for (genvar w = 0; w < WAYS; w++) begin : g_counter_way
     for (genvar s = 0; s < 2; s++) begin : g_counter_slot

@@ -279,8 +279,8 @@ module kc_iface (
   // Response registers, edges 11 and 12
   // ---------------------------------------------------------------------------
 
-  // Stage 11 sits beside the lookup/replay unit and takes up the clock skew
-  // between that partition and the short west-edge clock branch of stage 12.
+  // Stage 11 sits beside the lookup/replay unit, so that the flight from the
+  // partition and the flight to the west edge each get a whole cycle.
   logic        mid_valid_q;
   logic        mid_hit_q;
   logic [2:0]  mid_drop_q;
@@ -296,20 +296,24 @@ module kc_iface (
   always_ff @(posedge clk) begin
     if (!top_rst_n_q) begin
       mid_valid_q <= 1'b0;
+      mid_hit_q   <= 1'b0;
+      mid_drop_q  <= 3'd0;
       out_valid_q <= 1'b0;
+      out_hit_q   <= 1'b0;
+      out_drop_q  <= 3'd0;
     end else begin
       mid_valid_q <= rsp_valid;
+      mid_hit_q   <= rsp_hit;
+      mid_drop_q  <= rsp_drop;
       out_valid_q <= mid_valid_q;
+      out_hit_q   <= mid_hit_q;
+      out_drop_q  <= mid_drop_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    mid_hit_q      <= rsp_hit;
-    mid_drop_q     <= rsp_drop;
     mid_key_addr_q <= rsp_key_addr;
     mid_tag_q      <= rsp_tag;
-    out_hit_q      <= mid_hit_q;
-    out_drop_q     <= mid_drop_q;
     out_key_addr_q <= mid_key_addr_q;
     out_tag_q      <= mid_tag_q;
   end

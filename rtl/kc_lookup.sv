@@ -40,7 +40,7 @@ module kc_lookup (
   output logic [3:0]             wb_way,
   output logic [3:0]             wb_slot,
   output logic [3:0][6:0]        wb_bucket,
-  output logic [3:0][63:0]       wb_word,
+  output logic [3:0][54:0]       wb_word,
 
   // response
   output logic                   rsp_valid,
@@ -547,7 +547,7 @@ module kc_lookup (
       wb_code[b]   <= {check, s9_pn};
     end
 
-    assign wb_word[b] = {{(WORD_BITS - CODE_BITS){1'b0}}, wb_code[b]};
+    assign wb_word[b] = wb_code[b];
   end
 
   // promotion request

@@ -16,6 +16,7 @@ package kc_pkg;
   localparam int TAG_DATA_BITS = 57;
   localparam int CHECK_BITS    = 7;
   localparam int WORD_BITS     = 64;
+  localparam int COUNTER_CODE_BITS = PN_BITS + CHECK_BITS;
   localparam int LATENCY       = 12;
 
   // scan chains

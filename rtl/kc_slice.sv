@@ -130,7 +130,7 @@ module kc_slice
   logic [3:0]       wb_way;
   logic [3:0]       wb_slot;
   logic [3:0][6:0]  wb_bucket;
-  logic [3:0][63:0] wb_word;
+  logic [3:0][54:0] wb_word;
 
   // response
   logic             rsp_valid;
