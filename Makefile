@@ -46,16 +46,19 @@ prev_route     := cts
 prev_eco       := route
 prev_final     := eco
 
-# The level's script for a stage, else the shared one. The shared clock tree
-# and ECO stages source the level's own part (clock.tcl, eco.tcl).
-stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/stages/$(2).tcl)
+# The level's script for a stage, else the shared one. The clock tree and
+# ECO stages always run the shared body, which sources the level's own part
+# (clock.tcl, eco.tcl).
 part_cts     = clock
 part_eco     = eco
+stage_script = $(if $(part_$(2)),flow/stages/$(2).tcl,$(firstword $(wildcard flow/$(1)/$(2).tcl) flow/stages/$(2).tcl))
 stage_part   = $(if $(part_$(2)),$(wildcard flow/$(1)/$(part_$(2)).tcl))
 
 FLOW_COMMON  = flow/run.tcl $(sort $(wildcard flow/lib/*.tcl)) tools/tools.mk $(PNR_HOOKS)
 SDC_FUNC     = constraints/$(1).func.sdc
 SDC_SHIFT    = constraints/$(1).shift.sdc
+
+CORNERS     := slow typical fast
 
 # Files of other levels that a stage reads: the lookup/replay floorplan lines
 # its pins up with the bank's, and the top places the partitions' abstracts
@@ -118,6 +121,18 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
 # Layout stages
 # ===========================================================================
 
+# The final layout is streamed with the platform's layer map, each cell
+# taken from its library's GDS and each hardened block from its own build.
+# The fake memories have no layout and stay empty.
+GDS_SCRIPT      := flow/gds.py
+GDS_ALLOW_EMPTY := fake.*
+GDS_MERGE = LEFS="$(KIT_LEFS) $(foreach macro,$($(1)_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	  $(foreach block,$($(1)_BOXES),$(BUILD)/$(block)/$(block).lef)" \
+	GDS_FILES="$(KIT_GDS) $(foreach block,$($(1)_BOXES),$(BUILD)/$(block)/final.gds)" \
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' LAYER_MAP=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	DEF=$(BUILD)/$(1)/final.def GDS=$(BUILD)/$(1)/final.gds \
+	$(KLAYOUT) -zz -r $(GDS_SCRIPT) > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+
 PNR_ENV = BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SEED=$(SEED) \
 	PLATFORM_DIR=$(PLATFORM_DIR) VT="$(VT)" DONT_USE="$(PNR_DONT_USE)" \
 	SLOW_LIBS="$(SLOW_LIBS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
@@ -146,25 +161,12 @@ $(foreach level,$(LEVELS),$(foreach stage,$(filter-out synth,$(STAGES)),$(eval $
 $(STAGES) views: %: $(LEVEL)-%
 
 # ===========================================================================
-# GDS and hand-off views
+# Hand-off views
 # ===========================================================================
-
-# The final layout is streamed with the platform's layer map, each cell
-# taken from its library's GDS and each hardened block from its own build.
-# The fake memories have no layout and stay empty.
-GDS_SCRIPT    := flow/gds.py
-GDS_ALLOW_EMPTY := fake.*
-GDS_MERGE = LEFS="$(KIT_LEFS) $(foreach macro,$($(1)_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
-	  $(foreach block,$($(1)_BOXES),$(BUILD)/$(block)/$(block).lef)" \
-	GDS_FILES="$(KIT_GDS) $(foreach block,$($(1)_BOXES),$(BUILD)/$(block)/final.gds)" \
-	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' LAYER_MAP=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	DEF=$(BUILD)/$(1)/final.def GDS=$(BUILD)/$(1)/final.gds \
-	$(KLAYOUT) -zz -r $(GDS_SCRIPT) > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
 
 # Abstract and timing views of a partition, each corner in its own session,
 # because with several corners loaded every view gets the slow corner's
 # clock to output. VIEW_STAGE=place gives early views for the top.
-CORNERS    := slow typical fast
 VIEW_STAGE ?= final
 VIEW_LEVELS := kc_bank kc_lookup
 
@@ -256,14 +258,8 @@ ci: tools-check
 
 # protocol models, outside CI
 model:
-	@ls model/*.m > /dev/null 2>&1 || { echo "model: no protocol model in model/"; exit 1; }
-	@mkdir -p $(BUILD)/model
-	@for spec in model/*.m; do \
-	  name=$$(basename $$spec .m); \
-	  rumur --output $(BUILD)/model/$$name.c $$spec && \
-	  cc -O2 -mcx16 -o $(BUILD)/model/$$name $(BUILD)/model/$$name.c -lpthread && \
-	  $(BUILD)/model/$$name || exit 1; \
-	done
+	@command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+	$(MAKE) -C model model
 
 signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb) $(foreach level,$(VIEW_LEVELS),$(BUILD)/$(level)/$(level).lef)
 	for level in $(LEVELS); do $(SIGNOFF) run -j $(THREADS) signoff/$$level.toml --out $(BUILD)/signoff/$$level || exit 1; done
