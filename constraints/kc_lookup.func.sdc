@@ -85,7 +85,8 @@ set_output_delay {*}$outside -min 0 $writeback
 # ===========================================================================
 
 # Every one leaves a stage-10 register directly, and the top carries them
-# to the west column and the south strip, so the top keeps 60% of the cycle.
+# along the middle channel to its response registers and the install
+# engine, so the top keeps 60% of the cycle.
 set event_out [expr {0.60 * $period}]
 set events [get_ports {rsp_* prb_* pro_* err_*}]
 set_output_delay {*}$outside -max $event_out $events

@@ -28,6 +28,13 @@ model = ["model/kc_fault_pkg.sv", "model/fakeram7_128x64.sv"]
 name  = "fakeregfile_128x64"
 model = ["model/kc_fault_pkg.sv", "model/fakeregfile_128x64.sv"]
 
+# The request group bit is a bank input from the start and is first read
+# by the group-flag match of the first late change.
+[[allow]]
+what   = "unread_input"
+names  = ["req_group"]
+reason = "reserved for the group-flag match of the first late change, which reads it between tag compare and counter select"
+
 # scan
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -19,7 +19,7 @@ set macro_clocks {}
 foreach inst [macro_insts $::level_macros] {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk rclk wclk}} {
-      lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
+      lappend macro_clocks $iterm
       $iterm disconnect
     }
   }
@@ -73,28 +73,47 @@ foreach inst [$block getInsts] {
     set iterm
   }]]
   if {$flops && [ungated_leaf $inst]} {
-    lappend leaves [list $out {*}[$inst getLocation]]
+    lappend leaves $inst
   }
 }
 if {![llength $leaves]} {
   error "clock: the tree has no ungated leaf for the macros"
 }
 
-# Each macro clock pin joins the nearest leaf net.
-foreach entry $macro_clocks {
-  lassign $entry iterm old_net
-  lassign [$iterm getAvgXY] found x y
+# A macro clock pin loads 25 fF, as much as a whole leaf of flip-flops, so
+# each macro gets a buffer of its own beside the nearest leaf buffer, driven
+# from the same net. Its clock then arrives with the flip-flops' clock. The
+# buffer stands beside the leaf and not in the macro's pin gap, whose short
+# rows reach the supply straps at one end only and would sag under it.
+set by_macro {}
+foreach iterm $macro_clocks {
+  dict lappend by_macro [[$iterm getInst] getName] $iterm
+}
+set index 0
+dict for {name iterms} $by_macro {
+  lassign [[lindex $iterms 0] getAvgXY] found x y
   set best ""
   set best_distance 1e30
   foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
+    lassign [$leaf getLocation] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $leaf
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "clock: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [microns $best_distance]]
+
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $buffer setLocation {*}[$best getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "clock: %s on %s beside %s" $name [$buffer getName] [$best getName]]
+  incr index
 }
+global_connect

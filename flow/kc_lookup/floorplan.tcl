@@ -129,9 +129,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
-set middle_low  0.0
-set middle_high $die_height
-set west_taken  {}
+set west_taken {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   set port [$bterm getName]
   if {![regexp {^(bank_res_|wb_)([a-z_]+)(?:\[(\d+)\])?$} $port -> prefix field bit]} continue
@@ -153,10 +151,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   set y [dict get $bank_pins $bank_port]
   if {$mirrored} {
     set y [expr {$bank_height - $y}]
-    set middle_low [expr {max($middle_low, $y)}]
   } else {
     set y [expr {$bank_height + $channel + $y}]
-    set middle_high [expr {min($middle_high, $y)}]
   }
   set x [expr {$edge eq "left" ? 0.042 : $die_width - 0.042}]
   place_pin -pin_name $port -layer M4 -location [list $x $y] -pin_size {0.084 0.024}
@@ -169,9 +165,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # Middle channel, clock, reset and scan pins
 # ===========================================================================
 
-# The request, response, probe, promotion and error ports share the stretch
-# of the west edge between the two banks' result pins, which faces the
-# middle channel.
+# The request, response, probe, promotion and error ports face the middle
+# channel on the west edge.
 set middle_names {}
 foreach pattern $::level_middle_pins {
   foreach port [lsort -dictionary [lmap bterm [[ord::get_db_block] getBTerms] {
@@ -183,30 +178,23 @@ foreach pattern $::level_middle_pins {
   }
 }
 
-# The ports go in order, spread evenly over the free tracks of that stretch.
-# Where it is short, it reaches in among the bank pins at both ends, where a
-# port may stand on the track next to a bank pin.
-set first [expr {int(ceil(($middle_low - $m4_offset) / $pitch)) + 2}]
-set last  [expr {int(floor(($middle_high - $m4_offset) / $pitch)) - 2}]
-set free {}
-while {[llength $free] < [llength $middle_names] && ($first > 20 || $last < $die_height / $pitch - 20)} {
-  set free {}
-  for {set track $first} {$track <= $last} {incr track} {
-    if {$track in $west_taken} continue
-    lappend free $track
-  }
-  incr first -8
-  incr last 8
+# The ports stand in order on every second track, as close to the middle
+# channel as the bank pins allow, and never on a bank pin's track.
+set center [expr {round(($bank_height + $channel / 2 - $m4_offset) / $pitch)}]
+set tracks [expr {round($die_height / $pitch)}]
+set candidates {}
+for {set track [expr {$center % 2}]} {$track < $tracks} {incr track 2} {
+  if {$track * $pitch < 1.0 || ($tracks - $track) * $pitch < 1.0 || $track in $west_taken} continue
+  lappend candidates [list [expr {abs($track - $center)}] $track]
 }
-if {[llength $free] < [llength $middle_names]} {
-  error "floorplan: [llength $free] free west-edge tracks for [llength $middle_names] middle-channel ports"
+if {[llength $candidates] < [llength $middle_names]} {
+  error "floorplan: [llength $candidates] free west-edge tracks for [llength $middle_names] middle-channel ports"
 }
-set step [expr {double([llength $free]) / [llength $middle_names]}]
-set index 0
-foreach port $middle_names {
-  set track [lindex $free [expr {int($index * $step)}]]
+set free [lsort -integer [lmap candidate [lrange [lsort -integer -index 0 $candidates] 0 [llength $middle_names]-1] {
+  lindex $candidate 1
+}]]
+foreach port $middle_names track $free {
   place_pin -pin_name $port -layer M4 -location [list 0.042 [expr {$m4_offset + $track * $pitch}]] -pin_size {0.084 0.024}
-  incr index
 }
 puts [format "floorplan: %d middle-channel ports on the west edge, y %.3f to %.3f" [llength $middle_names] \
   [expr {$m4_offset + [lindex $free 0] * $pitch}] [expr {$m4_offset + [lindex $free end] * $pitch}]]

@@ -46,7 +46,6 @@ set ::level_middle_pins {
   pro_valid pro_addr* pro_key_id* pro_bank* pro_way pro_slot
   err_tag err_counter err_corrected
 }
-set ::level_middle_span     30.0
 
 # clock and reset from the south strip, scan from the north strip
 set ::level_pins {

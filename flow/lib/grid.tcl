@@ -15,15 +15,19 @@ proc partition_grid {pin_layer halo} {
   define_pdn_grid -name core -voltage_domains CORE -pins $pin_layer
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
 
   # macros
+  # Each macro draws milliwatts through its thin M4 stripes, so it gets M5
+  # straps of its own at a fifth of the core pitch, joined to the core's M6.
   define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY MX R180} -halo [list $halo_x $halo_y $halo_x $halo_y] -default
+  add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
   add_pdn_connect -grid macros -layers {M4 M5}
+  add_pdn_connect -grid macros -layers {M5 M6}
 
   pdngen
 }

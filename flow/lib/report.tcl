@@ -52,11 +52,10 @@ proc extract_wires {name} {
   read_spef $::env(BUILD_DIR)/$name.spef
 }
 
-# markers in a detailed router's report; a missing report counts as none
-# only if the router wrote no violation at all
+# markers in a detailed router's report, which is empty after a clean route
 proc drc_markers {file} {
   if {![file exists $file]} {
-    return 0
+    error "drc_markers: the router left no report $file"
   }
   set in [open $file]
   set count [regexp -all -line {^\s*violation type} [read $in]]

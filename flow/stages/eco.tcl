@@ -19,16 +19,6 @@ set setup [slack_ps max]
 set hold [slack_ps min]
 puts [format "eco: routed wns %.1f hold %.1f ps" $setup $hold]
 
-set part flow/$::env(LEVEL)/eco.tcl
-if {$setup >= 0 && $hold >= 0 && ![file exists $part]} {
-  if {[file exists $reports/route.drc]} {
-    file copy -force $reports/route.drc $reports/eco.drc
-  }
-  set ::stage_drc [drc_markers $reports/eco.drc]
-  puts "eco: nothing to mend"
-  return
-}
-
 # ===========================================================================
 # Edits
 # ===========================================================================
@@ -45,16 +35,20 @@ foreach net [$block getNets] {
   dict set before [$net getName] [net_pins $net]
 }
 
+# Repair on the global routes where timing fails, then the level's own
+# mends for what is left.
 global_route -start_incremental
 if {$setup < 0 || $hold < 0} {
   estimate_parasitics -global_routing
   repair_design
   repair_timing -setup -hold -setup_margin $::level_setup_margin -hold_margin $::level_hold_margin
 }
+set part flow/$::env(LEVEL)/eco.tcl
 if {[file exists $part]} {
   source $part
 }
 detailed_placement
+global_connect
 
 # Nets whose pins changed or moved are routed again from scratch.
 set touched 0
@@ -69,13 +63,20 @@ foreach net [$block getNets] {
     incr touched
   }
 }
-puts "eco: $touched nets routed again"
 global_route -end_incremental -congestion_report_file $reports/eco.congestion
 
 # ===========================================================================
 # Detailed routing
 # ===========================================================================
 
-detailed_route -output_drc $reports/eco.drc -verbose 1
+if {$touched} {
+  puts "eco: $touched nets routed again"
+  detailed_route -output_drc $reports/eco.drc -verbose 1
+} else {
+  puts "eco: nothing changed"
+  if {[file exists $reports/route.drc]} {
+    file copy -force $reports/route.drc $reports/eco.drc
+  }
+}
 set ::stage_drc [drc_markers $reports/eco.drc]
 puts "eco: $::stage_drc violations after detailed routing"

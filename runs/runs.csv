@@ -1,0 +1,34 @@
+date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,instances,density,record
+2026-12-25,kc_bank,synth,16.8,0.0,,,,694.7,3970,,2026-12-25-kc_bank-place.rst
+2026-12-25,kc_slice,synth,,,,,,735.3,4828,,2026-12-25-kc_bank-place.rst
+2026-12-25,kc_bank,floorplan,,,,,,828.5,5440,0.462,2026-12-25-kc_bank-place.rst
+2026-12-25,kc_bank,gplace,-6.7,-11.3,-8.8,,,842.8,5563,0.470,2026-12-25-kc_bank-place.rst
+2026-12-25,kc_bank,place,62.5,0.0,16.6,,,878.1,6090,0.489,2026-12-25-kc_bank-place.rst
+2026-12-25,kc_lookup,synth,3.0,,,,,894.5,5197,,2026-12-25-kc_lookup-place.rst
+2026-12-25,kc_lookup,floorplan,,,,,,1085.9,5993,0.490,2026-12-25-kc_lookup-place.rst
+2026-12-25,kc_lookup,gplace,-14.7,-37.5,-11.0,,,1111.7,6271,0.502,2026-12-25-kc_lookup-place.rst
+2026-12-25,kc_lookup,place,46.5,0.0,18.2,,,1195.5,7329,0.539,2026-12-25-kc_lookup-place.rst
+2026-12-25,kc_slice,synth,5.0,,,,,735.2,4860,,2026-12-25-kc_slice-place.rst
+2026-12-25,kc_slice,floorplan,,,,,,941.9,8013,0.075,2026-12-25-kc_slice-place.rst
+2026-12-25,kc_slice,gplace,-788.3,-10914.3,-8.5,,,1191.6,10618,0.095,2026-12-25-kc_slice-place.rst
+2026-12-25,kc_slice,place,71.9,0.0,24.7,,,1224.5,10740,0.098,2026-12-25-kc_slice-place.rst
+2026-12-25,kc_bank,floorplan,,,,,,833.6,5616,0.276,2026-12-25-kc_bank-height.rst
+2026-12-25,kc_bank,gplace,-6.4,-10.5,-9.5,,,848.0,5743,0.281,2026-12-25-kc_bank-height.rst
+2026-12-25,kc_bank,place,59.7,0.0,17.1,,,881.6,6262,0.292,2026-12-25-kc_bank-height.rst
+2026-12-25,kc_bank,route,13.5,0.0,6.7,0,420,982.6,7487,0.326,2026-12-25-kc_bank-final.rst
+2026-12-25,kc_bank,final,15.8,0.0,8.6,0,0,977.7,7322,0.324,2026-12-25-kc_bank-final.rst
+2026-12-25,kc_bank,final,53.1,0.0,12.6,0,0,947.7,6962,0.314,2026-12-25-kc_bank-final.rst
+2026-12-25,kc_bank,synth,9,,,,,,3954,,2026-12-25-kc_bank-final.rst
+2026-12-25,kc_bank,floorplan,,,,,,830.7,5600,0.275,2026-12-25-kc_bank-final.rst
+2026-12-25,kc_bank,gplace,68.0,0.0,-9.2,,,841.9,5692,0.279,2026-12-25-kc_bank-final.rst
+2026-12-25,kc_bank,place,76.6,0.0,16.9,,,882.5,6252,0.292,2026-12-25-kc_bank-final.rst
+2026-12-25,kc_bank,cts,24.2,0.0,15.0,,,950.5,7087,0.315,2026-12-25-kc_bank-final.rst
+2026-12-25,kc_bank,route,33.0,0.0,13.9,0,0,957.4,7139,0.317,2026-12-25-kc_bank-final.rst
+2026-12-25,kc_bank,final,33.0,0.0,13.9,0,0,957.4,7139,0.317,2026-12-25-kc_bank-final.rst
+2026-12-25,kc_lookup,synth,3,,,,,891.9,5161,,2026-12-25-kc_lookup-final.rst
+2026-12-25,kc_lookup,floorplan,,,,,,1083.3,5957,0.490,2026-12-25-kc_lookup-final.rst
+2026-12-25,kc_lookup,gplace,-22.0,-107.8,-8.8,,,1108.6,6173,0.501,2026-12-25-kc_lookup-final.rst
+2026-12-25,kc_lookup,place,51.1,0.0,17.1,,,1188.8,7243,0.538,2026-12-25-kc_lookup-final.rst
+2026-12-25,kc_lookup,cts,29.9,0.0,5.8,,,1331.4,8815,0.602,2026-12-25-kc_lookup-final.rst
+2026-12-25,kc_lookup,route,41.3,0.0,10.9,0,0,1387.8,9550,0.628,2026-12-25-kc_lookup-final.rst
+2026-12-25,kc_lookup,final,41.3,0.0,10.9,0,0,1387.8,9550,0.628,2026-12-25-kc_lookup-final.rst
