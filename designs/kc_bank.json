@@ -48,15 +48,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=reset_min",
-      "+test=transfer",
+      "+test=resets_core",
+      "+test=resets_ring",
+      "+test=resets_min",
+      "+test=resets_transfer",
       "+test=bypass",
       "+test=rekey",
       "+test=matrix",
-      "+test=errors",
-      "+test=commands"
+      "+test=ecc",
+      "+test=ring"
     ]
   },
   "spec": null,
