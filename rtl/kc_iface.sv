@@ -125,9 +125,8 @@ module kc_iface (
   // Input registers, edge 1
   // ---------------------------------------------------------------------------
 
-  // The ports go straight into these registers. A request is qualified with
-  // the core reset by the synchronous reset of the stage 2 valid registers,
-  // to keep the port path free of logic.
+  // The ports go straight into these registers, and only the request valid
+  // is qualified with the core reset.
   logic        in_valid_q;
   logic [47:0] in_addr_q;
   logic [1:0]  in_key_id_q;
@@ -137,7 +136,7 @@ module kc_iface (
   logic        in_ready_q;
 
   always_ff @(posedge clk) begin
-    in_valid_q  <= lkp_req_valid;
+    in_valid_q  <= lkp_req_valid & top_rst_n_q;
     in_addr_q   <= lkp_req_addr;
     in_key_id_q <= lkp_req_key_id;
     in_pn_q     <= lkp_req_pn;
