@@ -9,10 +9,13 @@ Puku-KC Design Review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. Findings
 R1 to R12 come from that review, and cases C1 to C4 from a second reading of
-the plan against the requirements. The plan was changed for each of them, and
-the Puku-KC Specification and the Puku-KC Interface state the result. Bench
-runs are named in the last column, and the floorplan check is the script in
-CI that holds the placed design to the floorplan and scan targets.
+the plan against the requirements. Counterexamples M1 to M12 come from the
+protocol models, the message model and the pipeline model. The plan was
+changed for each fault, and the Puku-KC Specification and the Puku-KC
+Interface state the result. The last column names the testbench runs, the
+models, the floorplan check (the script in CI that holds the placed design to
+the floorplan and scan targets) and the sign-off checks that cover each
+case.
 
 The findings and cases are listed in the following table.
 
@@ -51,7 +54,7 @@ The findings and cases are listed in the following table.
      - serious
      - The enable is a core register, reset by ``rst_n`` and written through
        the command handshake behind matrix writes.
-     - ``resets`` (ring reset alone in mid-traffic), ``matrix`` (ENABLE
+     - ``resets_ring`` (ring reset alone in mid-traffic), ``matrix`` (ENABLE
        right behind MATRIX)
    * - R4
      - After a new matrix the bank's entries sat in buckets that the new hash
@@ -68,8 +71,9 @@ The findings and cases are listed in the following table.
      - moderate
      - The reset sweep writes zero codewords into every counter. A counter
        error counts only if the bypass selects the macro value.
-     - ``bypass`` (insert then lookup 1 to 8 cycles apart) on RTL and on
-       netlists from random and all-ones memory
+     - ``bypass`` (insert then lookup 1 to 8 cycles apart), ``ecc``, and
+       sign-off ``gatesim`` (both runs on netlists from random and all-ones
+       memory)
    * - R6
      - A rekey with the current slot's key ID wrote the other slot, so one
        entry held the key ID twice and a frame matched both.
@@ -82,7 +86,7 @@ The findings and cases are listed in the following table.
      - minor
      - The sweeps own the macro ports while the table is disabled, and
        NOT_READY requests read no macro.
-     - ``resets`` (full request rate across a reset and its sweep)
+     - ``resets_core`` (full request rate across a reset and its sweep)
    * - R8
      - Choosing ``WAYS`` by instances alone could pick 3, with a 12-bit
        key-store address, 36 macros and a 154 um macro row that a 114 um bank
@@ -90,8 +94,8 @@ The findings and cases are listed in the following table.
      - moderate
      - ``WAYS`` is judged on instances and macros together, the consequences
        of 3 are stated, and at 1 the way bit is tied to 0.
-     - first synthesis counts in the run records, choice in the
-       specification
+     - synthesis and placed counts in the run records of the three levels,
+       choice and estimates in the Puku-KC Specification, section 10
    * - R9
      - A 2.0% top share of the IR drop, fed at one point per bump,
        extrapolated to about 2.4% from the macros alone (64 mW, 1.4 W/mm2),
@@ -99,14 +103,15 @@ The findings and cases are listed in the following table.
      - moderate
      - The limit is shared as 0.5% per partition and 2.5% at the top, and the
        top is fed from points spread under the bump pads.
-     - IR run of the first top grid with macro power, sign-off ``ir`` at
-       every level
+     - sign-off ``ir`` at every level (bank 0.25%, lookup/replay 0.13%, top
+       to be run)
    * - R10
      - With unsnapped partition sizes a 2:1 outline forced the channels to
        13.5 um, over the 12 um limit.
      - moderate
-     - The outline is derived from sizes snapped to rows and sites, with
-       all channels 11.88 um and the ratio 2:1 to the site.
+     - The outline is derived from sizes snapped to rows and sites. Every
+       channel is 11.88 um except the one east of the lookup/replay
+       partition (10.908 um), and the ratio is 2:1 within a row.
      - floorplan check (outline ratio, channel widths)
    * - R11
      - A mirrored bank cannot keep pins on both M4 and M6 (or M3 and M5) of
@@ -138,12 +143,13 @@ The findings and cases are listed in the following table.
        register, about 200 ps on a tree balanced with the partitions,
        leaving 68 ps for the register and the buffer.
      - moderate
-     - Port budgets count from the mean arrival at the port registers, and
-       the port registers have a short branch with at most 90 ps of latency
-       and 30 ps of spread. Cycle 11 absorbs the difference to the partition
-       tree.
-     - sign-off timing of the top (port budgets, port-register skew), clock
-       latency report after clock tree synthesis
+     - Port budgets count from the mean clock arrival at the port
+       registers, which stay on the balanced tree within 5% of the period of
+       that mean. The chip balances the decrypt pipeline's clock to the
+       slice's mean insertion delay (Puku-KC Integration Notes, section 4).
+       Cycle 11 absorbs the skew to the partitions' leaves.
+     - sign-off ``clocks`` (port-register skew) and ``slack`` (port budgets)
+       of the top
    * - C3
      - After a ring reset alone, the next command could read the status and
        key-store address of the one before it. After a core reset alone, a
@@ -154,8 +160,8 @@ The findings and cases are listed in the following table.
        both handshake sides. After a ring reset the held status is delivered
        with its opcode and sequence tag, and commands are refused until it is
        read.
-     - ``resets`` (each reset in each cycle of a command's transfer),
-       ``ring``
+     - ``resets_transfer`` (each reset in each cycle of a command's
+       transfer), ``resets_ring``, ``ring``
    * - C4
      - An uncorrectable tag word in bank 0 gave ECC for a client stored in
        bank 2, blocked every client of that bucket, and could not be removed
@@ -166,3 +172,61 @@ The findings and cases are listed in the following table.
        as free and overwrites them.
      - ``ecc`` (double-bit error beside a live client, then insert into that
        bucket)
+   * - M1
+     - An INSERT was taken and its status captured, but the ring side had
+       not yet seen the acknowledge when a core reset cleared it. With
+       CORE_RESET only for an outstanding command, the ring side kept its
+       request high for ever.
+     - serious
+     - On seeing a core reset the ring side always withdraws its request,
+       and returns CORE_RESET only if it had taken no status for the
+       command.
+     - ``resets_transfer``, message model
+   * - M2
+     - A CMD write arrived as the core entered reset. Software read
+       CORE_RESET, and the core, out of reset, still saw the stale request
+       and ran the command, which gave a second status.
+     - serious
+     - After a core reset the core takes a command only once it has seen
+       the request low.
+     - ``resets_transfer``, message model
+   * - M3
+     - A DELETE's status was posted, then a ring reset and a core reset
+       followed. Core-busy dropped while the status request was still seen,
+       because they cross on separate synchronisers, and an INSERT received
+       the DELETE's NOT_READY status.
+     - serious
+     - A CMD write is also refused while the ring side sees the status
+       request.
+     - ``resets_ring``, ``resets_min``, message model
+   * - M4
+     - A status was held unread when a core reset withdrew its request. The
+       core left reset idle, software read STATUS, and the ring side sent
+       an acknowledge that the core did not expect.
+     - moderate
+     - The status is acknowledged when software reads STATUS, and only
+       while the ring side still sees the request and not the core in
+       reset.
+     - ``resets_min``, message model
+   * - M5
+     - The ring side saw the core reset first and returned CORE_RESET, and
+       then took the stale status request as well, which gave two statuses.
+     - moderate
+     - The ring side takes no status while it sees the core in reset.
+     - ``resets_min``, message model
+   * - M9
+     - A frame accepted on a NEW slot queued a promotion. A rekey then
+       rewrote the current slot and left the other slot NEW, and the
+       promotion made the key installed last OLD, never to be promoted.
+     - serious
+     - A rekey that rewrites the current slot marks a NEW other slot OLD.
+     - ``rekey``, message model
+   * - M6 to M8, M10 to M12
+     - M6 and M8 confirm cases C3 and C1. M7 delivered a status twice when
+       a ring reset cleared the acknowledge before the core had sampled it.
+       M10 to M12 confirm R1, the seven-entry update table and the counter
+       initial value on the write-back path.
+     - no new fault
+     - No rule changed. M7 is excluded because every ring-side level lasts a
+       ring cycle and the core samples it.
+     - message model, pipeline model, ``bypass``

@@ -7,11 +7,11 @@ Puku-KC Integration Notes
 ========
 
 Puku-KC is one slice of the key cache, placed eight times in the chip, once
-for each 800 Gb/s decrypt pipeline. It is a hard block of 304.56 x 152.28 um
-(estimate until the first placement), with a 2:1 outline whose long side runs
-east to west. Inside it, four copies of the key bank partition and one
-lookup/replay partition are placed. The ports and registers are specified in
-the Puku-KC Interface, and the implementation in the Puku-KC Specification.
+for each 800 Gb/s decrypt pipeline. It is a hard block of 264.384 x 132.3 um,
+with a 2:1 outline whose long side runs east to west. Inside it, four copies
+of the key bank partition and one lookup/replay partition are placed. The
+ports and registers are specified in the Puku-KC Interface, and the
+implementation in the Puku-KC Specification.
 
 The slice routes signals on M1 to M7 and uses M8 and M9 for its power grid
 alone. The chip routes no signal across the slice.
@@ -49,17 +49,13 @@ The pins are grouped by edge as in the following table.
 ======  =====  ===================================================  ==================================
 Edge    Layer  Ports                                                Position
 ======  =====  ===================================================  ==================================
-west    M6     ``lkp_req_*``, ``lkp_rsp_*``, ``lkp_ready``          along the west column, 149 pins
-south   M7     ``clk``, ``rst_n``                                   south-west corner, under the west
-                                                                    column
-south   M7     ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,         beside the ring node in the south
-               ``ring_out_*``                                       strip
-north   M7     ``scan_en``, ``test_mode``, ``scan_in``,             north strip
+west    M4     ``lkp_req_*``, ``lkp_rsp_*``, ``lkp_ready``          middle 48 um of the west edge,
+                                                                    149 pins
+south   M5     ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``,    one group, in this order
+               ``ring_in_*``, ``ring_out_*``
+north   M5     ``scan_en``, ``test_mode``, ``scan_in``,             north strip
                ``scan_out``
 ======  =====  ===================================================  ==================================
-
-``clk`` enters at the south-west corner because the port registers of the
-lookup interface take a short clock branch from it (section 4).
 
 =========
 4. Clocks
@@ -76,18 +72,22 @@ ring_clk    250 MHz      100 MHz         asynchronous to clk, same uncertainties
 
 The port budgets are 540 ps outside for the lookup interface and 1.6 ns for
 the ring, both for inputs and outputs. They count from the mean clock arrival
-at the slice's port registers. The chip must therefore clock the decrypt
-pipeline's interface registers and the ring neighbours at that same arrival,
-or take the difference out of the outside budget. The arrivals are given in
-the following table.
+at the slice's port registers, which lie on the slice's balanced tree. The
+chip must therefore balance the decrypt pipeline's interface registers to the
+slice's mean insertion delay of ``clk``, and the ring neighbours to that of
+``ring_clk``, or take the difference out of the outside budget. The arrivals
+are given in the following table.
 
-==================================  ==============  ==============  ==============
-Port registers                      Limit (slow)    Slow corner     Fast corner
-==================================  ==============  ==============  ==============
-lookup interface, clk to registers  90 ps           to be measured  to be measured
-lookup interface, spread            30 ps           to be measured  to be measured
-ring, ring_clk to registers                         to be measured  to be measured
-==================================  ==============  ==============  ==============
+==================================  ===============  ==============  ==============
+Port registers                      Limit            Slow corner     Fast corner
+==================================  ===============  ==============  ==============
+lookup interface, mean insertion                     to be measured  to be measured
+delay of clk
+lookup interface, offset of each    5% of the        to be measured  to be measured
+register from the mean              period, 41.7 ps
+ring, mean insertion delay of                        to be measured  to be measured
+ring_clk
+==================================  ===============  ==============  ==============
 
 =========
 5. Resets
@@ -120,8 +120,10 @@ rows. A ring reset alone does not stop lookups.
 The slice has 27 scan chains, on ``scan_in[26:0]`` and ``scan_out[26:0]`` at
 the north edge. Chain 26 is clocked by ``ring_clk`` and the others by
 ``clk``. No chain mixes clocks and none holds more than 600 flip-flops. The
-chain lengths are to be measured after stitching. In the shift mode
-``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. The scan
+bank chains hold 311 to 312 flip-flops and the top's 288 to 322, and the
+lengths of the lookup/replay chains are to be measured (Puku-KC
+Specification, section 11). In the shift mode ``scan_en`` and ``test_mode``
+are 1 and both clocks run at 100 MHz. The scan
 ports have 4.0 ns outside of the 10 ns shift period. ``test_mode`` connects
 the reset ports straight to the reset nets, so the chip's test controller
 holds ``rst_n`` and ``ring_rst_n`` high during shift and capture unless it
@@ -144,7 +146,7 @@ Assumption                             Value
 bump pad                               about 16 um wide, on M9
 pitch on each rail                     at most 50 um
 VDD and VSS arrays                     offset by 25 um east to west
-points at the derived outline          18 per rail (6 columns, 3 rows)
+pads over the outline                  15 per rail (5 columns, 3 rows)
 =====================================  ===================================================
 
 The static IR drop of the slice is held within 3% of the supply, 0.5% inside
@@ -164,5 +166,3 @@ The following figures rest on assumptions and are estimates:
   and they are timed with a 10% derate at the slow and fast corners.
 * The IR drop, which takes 2 mW for each single-port macro and 3 mW for each
   1R1W macro.
-* The outline and partition sizes, until the first placement.
-* The instance counts and ``WAYS``, until the first synthesis.

@@ -197,8 +197,10 @@ If the address is found, the command is a rekey of that entry. The slot s is
 the live slot that holds the key ID, and otherwise the slot that is not
 current.
 
-* If s is the current slot, its key ID and flag are written again and the
-  state is unchanged.
+* If s is the current slot, its key ID and flag are written again. If the
+  other slot is NEW, it becomes OLD, so that the key installed last stays
+  current even when a promotion of the other slot is still pending.
+  Otherwise the state is unchanged.
 * Otherwise s takes the key ID and flag and is marked NEW. This holds also
   when s already held the same key ID as an OLD or NEW slot.
 
@@ -218,11 +220,13 @@ the queue full is dropped, and the next frame accepted on the slot raises it
 again. Requests raised while the table is disabled are discarded, and DISABLE
 empties the queue.
 
-The engine takes a request when no command is active. It looks the address up
-again, and if the entry is still in the same bank and way and the slot is
-still NEW with the same key ID, it makes that slot current and marks the
-former current slot OLD. The counters are not changed, and no status is
-reported. Otherwise the request is discarded.
+The engine takes a request only when no command is active or waiting, and a
+command that arrives while a promotion's probe is in flight waits for that
+promotion to end. The engine looks the address up again, and if the entry is
+still in the same bank and way and the slot is still NEW with the same key ID,
+it makes that slot current and marks the former current slot OLD. The counters
+are not changed, and no status is reported. Otherwise the request is
+discarded.
 
 6.4 Example
 -----------
@@ -239,6 +243,7 @@ frame accepted on K1, promotion done      111 (cur 1, OLD)    K0, K1
 INSERT with key ID 0 (rekey, new key)     110 (cur 1, NEW)    new K0, K1
 frame accepted on new K0, promotion done  011 (cur 0, OLD)    new K0, K1
 INSERT with key ID 2 (rekey)              010 (cur 0, NEW)    new K0, K2
+INSERT with key ID 0 (rekey, current)     011 (cur 0, OLD)    newer K0, K2
 DELETE                                    000                 none
 ========================================  ==================  ====================
 
@@ -432,10 +437,10 @@ through a core reset.
 
 A write to CMD is handled by the first rule that applies, in this order.
 
-1. It is refused if a command is outstanding (STATUS bit 10), if the core is
-   still busy with an earlier command or holds a status that the ring side
-   has not taken, or if STATUS bit 15 is set. A refusal sets STATUS bit 12 and
-   starts nothing.
+1. It is refused if a command is outstanding (STATUS bit 10), if STATUS bit
+   15 is set, if the core is still busy with an earlier command or still
+   offers its status, or in the first cycles after a ring reset (section 10).
+   A refusal sets STATUS bit 12 and starts nothing.
 2. It is refused if the opcode is NOP.
 3. It ends at once with CORE_RESET if the ring side sees the core in reset.
 4. Otherwise the command is outstanding until its status arrives. The core
@@ -446,25 +451,34 @@ A command that is not refused ends with one status, unless a ring reset
 intervenes. When the status arrives, STATUS bits 3:0, 7:4 and 9:8 take the
 status code, opcode and sequence tag, bit 15 is set, and KEY_ADDR is
 written. Software must therefore read STATUS before it writes the next
-command.
+command. That read acknowledges the status to the core, which holds the
+status and stays busy until then. The core leaves busy only once it has seen
+the read, so a CMD write whose data word comes less than four ``ring_clk``
+cycles after the data word of the STATUS read can still be refused.
 
 9.2 Commands and Resets
 -----------------------
 
-A core reset ends an outstanding command with CORE_RESET, whatever stage it
-had reached, unless its status had already arrived at the ring side, in which
-case that status stands. The table contents after CORE_RESET are those of any
-core reset (all entries cleared), and a MATRIX row may or may not have been
-written. The core-busy level is cleared, so the next command is not refused on
-its account.
+A core reset ends an outstanding command with CORE_RESET, with its opcode and
+sequence tag, whatever stage it had reached, unless its status had already
+arrived at the ring side, in which case that status stands and is read as
+usual. A command written as the core reset begins ends with CORE_RESET and
+is never carried out as well, because after its reset the core takes a
+command only once it has seen the command request low. The table contents
+after CORE_RESET are those of any core reset (all entries cleared), and a
+MATRIX row may or may not have been written. The core-busy level is cleared,
+so the next command is not refused on its account.
 
 A ring reset clears the ring side, so STATUS reads NONE and no command is
 outstanding. A command that the core had not yet taken is lost without a
-status. A command that the core had taken goes on to completion. Its
-status is held until the ring side takes it after the reset, and then appears
-as a new status with its opcode and sequence tag. Until then the core is busy
-and CMD writes are refused. A status that was in transfer when the ring reset
-arrived appears after it at most once.
+status. A command that the core had taken goes on to completion. The core
+holds its status until software has read it in STATUS, so a status that was
+not read before the ring reset is offered again after it, and appears once as
+a new status with its opcode and sequence tag. Until it is read the core is
+busy and CMD writes are refused. A CORE_RESET status that the ring side made
+itself and software had not read is lost. Software learns that a command was
+lost when its next CMD write is accepted, because a write is accepted only
+while the core is idle, so no older status can arrive after it.
 
 When both resets are asserted, an outstanding command is lost, and STATUS
 reads NONE after the release.
@@ -487,7 +501,9 @@ commands as section 9.2 says.
 
 After ``ring_rst_n`` falls, ``ring_out_valid`` is 0 from the first
 ``ring_clk`` edge, and the words that arrive until Q+1 are dropped. The word
-taken at Q+2 is a header. The node is not enumerated until the next ENUM.
+taken at Q+2 is a header. A CMD write whose data word is taken before Q+5 is
+refused, while the ring side waits for its copies of the core's levels to
+settle. The node is not enumerated until the next ENUM.
 Lookups go on through a ring reset.
 
 ======================
@@ -525,9 +541,10 @@ change all later frames see it.
    * - A rekey and a pending promotion of the same entry
      - The promotion is checked against the entry as the rekey left it. If
        the rekey gave the NEW slot another key ID, the promotion is
-       discarded. Otherwise the NEW slot is promoted. Where the rekey wrote
-       the same key ID into that slot, the key promoted is the new one, and
-       both keys stay live.
+       discarded. If the rekey rewrote the current slot, the NEW slot became
+       OLD, and the promotion is discarded. Otherwise the NEW slot is
+       promoted. Where the rekey wrote the same key ID into that slot, the key
+       promoted is the new one, and both keys stay live.
    * - A DELETE or an INSERT of another address and a pending promotion
      - The promotion finds no NEW slot with its key ID in the same bank and
        way, and is discarded.
@@ -561,7 +578,8 @@ change all later frames see it.
      - CORE_RESET, unless the status had reached the ring side (section 9.2).
    * - A command and a ring reset, at any stage
      - If the core had taken the command, it completes and its status appears
-       after the reset. Otherwise it is lost without a status (section 9.2).
+       after the reset unless software had read it before. Otherwise it is
+       lost without a status (section 9.2).
    * - A command and both resets
      - The command is lost, and STATUS reads NONE.
    * - A request in the first cycle after the core reset

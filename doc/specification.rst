@@ -46,24 +46,32 @@ specified in the Puku-KC Interface. This document covers the implementation.
 The design is hardened in three levels. The key bank is hardened once and
 placed four times, and the lookup/replay unit is hardened once. The top level
 holds the ring node, the install engine, the lookup interface registers and
-the bank fan-out registers. The levels are listed in the following table.
+the bank fan-out registers. The levels are listed in the following table,
+with the customer's estimate of placed instances beside the measured count.
 
-=============  ==========  ==================  ===========  ==========
-Level          Module      Instances           Estimate     Density
-=============  ==========  ==================  ===========  ==========
-Top            kc_slice    1                   10,000       channels
-Key bank       kc_bank     u_bank0 to u_bank3  20,000 each  46%
-Lookup/replay  kc_lookup   u_lookup            21,000       50%
-Total                                          111,000      24 macros
-=============  ==========  ==================  ===========  ==========
+=============  ==========  ==================  ===========  ==========  ==============  ========
+Level          Module      Instances           Estimate     Measured    Density target  Measured
+=============  ==========  ==================  ===========  ==========  ==============  ========
+Top            kc_slice    1                   10,000       10,735      channels        0.095
+Key bank       kc_bank     u_bank0 to u_bank3  20,000 each  7,139 each  46%             0.279
+Lookup/replay  kc_lookup   u_lookup            21,000       9,550       50%             0.501
+Total                                          111,000      48,841      24 macros
+=============  ==========  ==================  ===========  ==========  ==============  ========
 
-The estimate counts placed instances, which include taps, buffers, clock tree
-cells and macros and exclude fill and decap cells. Placement density is the
-standard-cell area of the scan netlist, taps included, over the core area less
-the macro area, measured after global placement. The utilisation figure of
-sign-off counts macros and taps over the whole core instead, and for a bank
-at 46% density it reads 61%. The floorplan check reports the density defined
-here.
+Placed instances include taps, buffers, clock tree cells and macros and
+exclude fill and decap cells. The partitions are counted at their final
+layouts and the top after detailed placement, before its clock tree, less
+the five partition instances that its own count includes (section 10 gives
+the run records). Placement density is the standard-cell area of the scan
+netlist, taps included, over the core area less the macro area, measured
+after global placement. The utilisation figure of sign-off counts macros and
+taps over the whole core instead, and for a bank at 46% density it reads 61%.
+The floorplan check reports the density defined here.
+
+The design is far smaller than the estimate, because the specified function
+needs fewer cells (section 10). The bank misses its density target because
+its width is set by the macro row and its height by the 2:1 outline
+(section 7.2). That miss is listed as open with its figure and cause.
 
 The two clocks are listed in the following table.
 
@@ -159,14 +167,23 @@ The operation codes are OP_LOOKUP (0), OP_PROBE (1), OP_WRITE (2), OP_MATRIX
   unit writes like a write-back (E10 into the update table, E11 into the
   macro).
 * A matrix operation stores one 48-bit row of one bank's matrix and starts
-  that bank's sweep.
+  that bank's sweep. The engine issues it only once a sweep of that bank has
+  ended, whether the reset sweep or that of an earlier matrix write.
 
 Tag words are written only at E4 of an install operation's slot, so the
 requests behind it read the new word and the requests ahead have read the old
 one. Because the engine runs one operation at a time, it can probe in one idle
 slot and write in a later one with no other tag writer in between. The reset
 sweep and the matrix sweep are the only other writers of the macros. They run
-only while the table is disabled, when requests do not read the macros.
+only while the table is disabled, when requests do not read the macros, and
+the engine writes no tag word while a sweep runs.
+
+A promotion gives way to a command. The engine starts a promotion only when
+no command is waiting, and a command that arrives while a promotion's probe is
+in flight waits until that promotion has written its tag word or been
+discarded. An INSERT posts its OK status when its write is issued, before the
+write lands, which is safe because operations land in order and DISABLE drains
+the pipeline.
 
 3.2 Counter Bypass
 ------------------
@@ -297,10 +314,12 @@ positions. Its matrix rows are registers written by the install engine.
 6.1 Clocks and Gating
 ---------------------
 
-``clk`` enters at the south edge near the west end. The west-edge port
-registers get a short branch, and the rest of the tree is
-balanced across the top and the four partition copies (section 9).
-``ring_clk`` clocks only the ring node and the ring side of the handshake.
+``clk`` enters at the south edge beside the ring ports. One tree is balanced
+across the top and the five partition copies. Each partition's clock pin is
+a sink with the insertion delay of its timing view, so the top's flip-flops,
+the west-edge port registers among them, line up with those inside the
+partitions (section 9.2). ``ring_clk`` clocks only the ring node and the ring
+side of the handshake.
 
 Clock gates are used for the matrix registers, the update table and the idle
 pipeline stages. Valid bits are not behind a gate, and a gate whose
@@ -316,15 +335,13 @@ bits, state machines, counters and control registers have one.
 -------------
 
 The command handshake uses levels, with a four-phase request and acknowledge
-in each direction. The ring side raises a command request with the command
-fields held in registers. The core takes the command, acknowledges it and
-raises core-busy. When the command is done, the core raises a status request
-with the status fields, which the ring side copies into its registers and
-acknowledges. The core holds a status across a ring reset until it is
-acknowledged, and the ring side takes a status that arrives with no command
-outstanding in the same way. After a core reset the core takes no request
-that it has not first seen low. The crossings are listed in the following
-table.
+in each direction. The ring side copies an accepted command into its command
+register and raises the command request. The core takes the command,
+acknowledges it and raises core-busy. When the command is done, the core
+raises the status request with the status fields. The ring side copies the
+status into its registers and acknowledges it when software reads STATUS, so
+the core holds its status and core-busy until that read. The crossings are
+listed in the following table.
 
 =================================  ==============  ===============================================
 Signal                             Direction       Method
@@ -349,9 +366,35 @@ also through a ring reset, until the next command, which cannot start before
 the core has acknowledged this one. The core takes them within three ``clk``
 cycles (2.5 ns) of the request.
 
-The synchronisers in this table are plain flip-flops without reset. They keep
-sampling through a reset of either domain, and a side that leaves reset sees
-the other side's present state.
+The synchronisers in this table and the core's status fields are plain
+flip-flops without reset. The synchronisers keep sampling through a reset of
+either domain, and a side that leaves reset sees the other side's present
+state. The status fields stay whole through a core reset while the status
+request may still be sampled.
+
+The handshake follows the rules below, which the message model checks.
+
+1. The ring side refuses a CMD write while a command is outstanding, while it
+   sees core-busy or the status request, and while STATUS holds an unread
+   status.
+2. When the ring side sees the core in reset, it withdraws its command
+   request. It returns CORE_RESET, with the command's opcode and sequence
+   tag, only if it had taken no status for that command.
+3. After a core reset the core takes a command only once it has seen the
+   synchronised command request low.
+4. The ring side takes no status while it sees the core in reset. On a STATUS
+   read it acknowledges the held status only if it still sees the status
+   request and does not see the core in reset.
+5. After a ring reset the ring side takes no command and no status for three
+   ``ring_clk`` cycles after its release, until its copies of the core's
+   levels have settled. A status from the core is then offered again. A
+   CORE_RESET status that the ring side made itself and software had not read
+   is lost.
+
+Every ring-side level lasts at least one ``ring_clk`` cycle, and the core
+samples each one because ``clk`` is faster. A ring reset therefore never
+clears an acknowledge that the core has not seen, which would deliver a
+status twice.
 
 6.3 Resets
 ----------
@@ -379,9 +422,9 @@ matrix rows                      kept                     kept                  
 error bits                       cleared                  kept                     cleared
 ring node and ring registers     running, report the      cleared, arriving        cleared
                                  core in reset            words dropped
-command in progress              status CORE_RESET        completes if the core    lost, status NONE
-                                                          had taken it, status
-                                                          delivered after release
+command in progress              status CORE_RESET,       completes if the core    lost, status NONE
+                                 unless the ring side     had taken it, status
+                                 had taken its status     offered after release
 ===============================  =======================  =======================  ===================
 
 The matrix rows have no reset and survive a core reset. The rules that follow
@@ -390,10 +433,11 @@ for software are given in the Puku-KC Interface, section 9.
 Let P be the first ``clk`` edge at which the synchroniser's first stage
 samples ``rst_n`` high. The synchronised reset is released after P+1, the
 distributed copies after P+2, and the first request accepted is the one
-sampled at P+3. Let Q be the first ``ring_clk`` edge at which the first stage
-samples ``ring_rst_n`` high. The ring node takes its first word at Q+2. In a
-simulation without delays, P and Q are the first edges after the port rises.
-In hardware a metastable first stage can move them one edge later.
+sampled at P+3, because the input valid register at E1 is qualified with the
+top's distributed copy. Let Q be the first ``ring_clk`` edge at which the
+first stage samples ``ring_rst_n`` high. The ring node takes its first word at
+Q+2. In a simulation without delays, P and Q are the first edges after the
+port rises. In hardware a metastable first stage can move them one edge later.
 
 The minimum length of ``rst_n`` is derived in the following table. Time
 counts from the falling edge of ``rst_n``.
@@ -410,8 +454,8 @@ pipeline and update table  all valid bits are reset at one edge, so the 12     n
                            lengthen the reset (they set the drain of DISABLE)
 handshake, ring side       core-in-reset reaches the ring side after one       3 ring_clk
                            ring_clk of alignment and two synchroniser stages,  (12 ns)
-                           and the ring side records CORE_RESET and drops its
-                           request at the next edge
+                           and the ring side withdraws its request and
+                           records CORE_RESET at the next edge
 handshake, core side       the dropped request passes the core's synchroniser  covered by the
                            before the core's handshake logic leaves reset at   release
                            P+3, and the core takes no request that it has not
@@ -437,18 +481,21 @@ command outstanding  a request that has risen stands for at least one    none
                      three clk cycles that the core needs to take it,
                      so it is taken, and a command whose request had
                      not risen is lost
-core-busy            rises within 3 clk cycles of a request that rose    2 ring_clk
-                     before the reset and reaches the ring side within   (8 ns)
+core's copies        the core's synchronisers see the cleared request    3 clk
+                     and acknowledge within three clk cycles of the      (2.5 ns)
+                     first ring_clk edge, as the message model assumes
+core-busy            rises within 3 clk cycles of a request that rose    covered by the
+                     before the reset and reaches the ring side within   settle count
                      3 ring_clk cycles more, 14.5 ns after the request,
-                     while the ring node takes words from 8 ns after
-                     ring_rst_n rises, so the low time must be at least
-                     6.5 ns
+                     while the ring side takes no command before Q+5,
+                     at least 16 ns after ring_rst_n falls
 margin               skew between the clocks and a slow first stage      1 ring_clk
                                                                          (4 ns)
 ===================  ==================================================  ==============
 
-``ring_rst_n`` must therefore stay low for at least 3 ``ring_clk`` cycles
-(12 ns), which rounds up to 15 ``clk`` cycles (12.5 ns).
+The steps need 6.5 ns. ``ring_rst_n`` must stay low for at least 3
+``ring_clk`` cycles (12 ns), which keeps the minimum that the testbench
+applies and rounds up to 15 ``clk`` cycles (12.5 ns).
 
 When both resets are asserted, each must meet its minimum, and they can be
 released in either order. At power-up both are asserted with both clocks
@@ -480,99 +527,107 @@ floorplan is drawn below, with die coordinates in um.
 
 ::
 
-   152.28  +------+----------------------------------------------------------+
+   132.30  +------+----------------------------------------------------------+
            |      | north strip: request trunk, fan-out of banks 0 and 1     |
-   140.40  |      +----------------+----+----------+----+--------------------+
+   120.42  |      +----------------+----+----------+----+--------------------+
            |      | bank 0   R0    |    |          |    | bank 1   MY        |
            |west  | command north  |    | lookup   |    | command north      |
            |column| macros south   |    | replay   |    | macros south       |
-    82.08  |      +----------------+    |          |    +--------------------+
+    72.09  |      +----------------+    |          |    +--------------------+
            |      | middle channel | ch |   R0     | ch | middle channel     |
-    70.20  |      +----------------+    |          |    +--------------------+
+    60.21  |      +----------------+    |          |    +--------------------+
            |      | macros north   |    |          |    | macros north       |
            |      | command south  |    |          |    | command south      |
            |      | bank 2   MX    |    |          |    | bank 3   R180      |
     11.88  |      +----------------+----+----------+----+--------------------+
-           |      | south strip: fan-out of banks 2 and 3, install, ring     |
+           |      | south strip: fan-out of banks 2 and 3, clock, ring ports |
      0.00  +------+----------------------------------------------------------+
-           0    11.88           125.93          178.63                    304.56
-                                     137.81          190.51
+           0    11.88           115.88          149.47                    264.38
+                                     127.76          160.38
 
-The west column holds the lookup interface registers and the install merge.
-The request runs east in the north and south strips to fan-out registers
-beside the outer edge of each bank. Each bank faces the lookup/replay
-partition across a vertical channel, where its result and write-back pins line
-up with the lookup pins and the bank signals cross the channel straight. The
-middle channel carries the request fields, the responses, probe results and
-promotion requests between the lookup/replay partition and the west column.
-The install engine and the ring node sit in the south strip.
+The west column holds the lookup interface registers and the install merge,
+and the 150 port registers of E1 and E12 are fenced into it. The request runs
+east in the north and south strips to fan-out registers beside the outer edge
+of each bank. Each bank faces the lookup/replay partition across a vertical
+channel, where its result and write-back pins line up with the lookup pins and
+the bank signals cross the channel straight. Global placement keeps the top's
+cells out of these channels beside the banks. The middle channel carries the
+request fields, the responses, probe results and promotion requests between
+the lookup/replay partition and the west column. The install engine, the core
+side of the handshake and the lookup fan-out copy are placed in the middle
+channel west of the lookup/replay partition, beside its probe and promotion
+pins. That stretch holds 4,212 of the top's 7,582 placed cells, taps aside
+(run record Top level, first runs to detailed placement).
 
 7.2 Derived Sizes
 -----------------
 
-The sizes are derived from the bank macro row, the 2:1 outline and the
-densities. All sizes are whole numbers of rows (0.27 um) and sites
-(0.054 um). A channel of 12 um would be 44.4 rows. The channels are
-therefore 44 rows or 220 sites, 11.88 um.
+All sizes are whole numbers of rows (0.27 um) and sites (0.054 um). A channel
+of 12 um would be 44.4 rows, so the west column, the strips, the middle
+channel and the channel west of the lookup/replay partition are 44 rows or
+220 sites, 11.88 um.
 
-The bank macro row holds two tag macros and four counter macros, 66.88 um of
-macro width. Each macro has all its pins on its west edge (in R0), on M4, at a
-pitch of 0.144 um. Each pin edge faces a gap of 6 um that belongs to it alone,
-because each macro input needs hold buffers against the macro's 50 ps hold
-time at the fast corner. The macros stand back to back in pairs, in R0 and
-MY, so the row is 66.88 + 6 x 6 = 102.88 um wide. One way adds one tag macro,
-two counter macros and three gaps, 51.44 um.
+The bank width is set by its macro row. The row holds two tag macros and four
+counter macros, 66.88 um of macro width. Each macro has all its pins on one
+edge, on M4, and that edge faces a gap of 6 um of its own, because each macro
+input needs hold buffers against the macro's 50 ps hold time at the fast
+corner. The row is therefore 66.88 + 6 x 6 = 102.88 um, the core 102.924 um
+after snapping to sites, and the bank 104.004 um wide with its 0.54 um
+margins. One way adds one tag macro, two counter macros and three gaps,
+51.44 um.
 
-The bank width is the macro row plus a strip of at least 10.8 um (200 sites)
-at the edge that faces the lookup/replay partition, for the result registers
-and the write-back path, rounded up to a multiple of 0.432 um (eight sites and
-nine M5 tracks). That gives 114.048 um, 2,112 sites.
-
-With all five channels at 11.88 um, the outline is 2:1 when::
+The bank height is set by the outline. The lookup/replay partition is two
+banks and the middle channel high. With every channel at 11.88 um, the
+outline is 2:1 when::
 
   11.88 + 2 Wbank + 2 x 11.88 + Wlookup = 2 (3 x 11.88 + 2 Hbank)
 
-so Wlookup = 4 Hbank - 2 Wbank + 35.64 um. The bank height is taken in steps of
-2.16 um (eight rows and 45 M4 tracks), which give the following choices.
+so Hbank = (2 Wbank + Wlookup - 35.64) / 4. The partitions measured far
+below the customer's estimate (section 10). At the planned 46% density the
+bank would be 36.45 um high, and the 2:1 outline would then need a lookup
+width of -26.7 um even with the channel east of it at 12 um (run record
+Lookup/replay partition, first runs to detailed placement). The bank height
+is therefore taken from the equation and not from the density. The lookup
+width follows from its 50% density, 21.708 um with an allowance of 3% for the
+buffers that global placement adds. The equation then gives Hbank =
+48.519 um, and the bank is 179 rows, 48.33 um, the most whole rows below it.
+The channel east of the lookup/replay partition takes up the rest of the 2:1
+outline. It would be 11.124 um, and it is narrowed by four sites to 10.908 um,
+so that the mirrored banks east of it keep their M5 pins on the top's tracks
+(section 7.4). Half the die width is then 0.108 um short of its height, less
+than a row.
 
-============  ===============  =====================================================
-Bank height   Lookup width     Result
-============  ===============  =====================================================
-56.16 um      32.184 um        lookup/replay limited to 0.095 um2 per instance
-58.32 um      40.824 um        chosen
-60.48 um      49.464 um        both partitions larger than their densities need
-============  ===============  =====================================================
+The resulting sizes are given in the following table. The densities are
+measured after global placement (run records Key bank to the final layout
+and sign-off, Lookup/replay partition to the final layout and sign-off, and
+Top level, first runs to detailed placement).
 
-The resulting sizes are given in the following table.
+======================  ====================  ==================  ============================
+Block                   Size (um)             Rows x sites        Placement density
+======================  ====================  ==================  ============================
+key bank                104.004 x 48.33       179 x 1,926         0.279 (target 0.46)
+lookup/replay           21.708 x 108.54       402 x 402           0.501 (target 0.50)
+die                     264.384 x 132.3       490 x 4,896         0.095 in the channels
+channels                11.88                 44 rows, 220 sites
+channel east of lookup  10.908                202 sites
+======================  ====================  ==================  ============================
 
-===============  ====================  ==================  =======================
-Block            Size (um)             Rows x sites        Area (um2)
-===============  ====================  ==================  =======================
-key bank         114.048 x 58.32       216 x 2,112         6,651.3
-lookup/replay    40.824 x 128.52       476 x 756           5,246.7
-die              304.56 x 152.28       564 x 5,640         46,378.4
-channels         11.88                 44 rows, 220 sites
-===============  ====================  ==================  =======================
-
-The outline is 2:1 to the site. A bank has 4,805.4 um2 beside its macros (1,845.9
-um2), which holds 2,210.5 um2 of cells at 46%, an average of 0.111 um2 for
-each of 20,000 instances. The lookup/replay partition holds 2,623.4 um2 of
-cells at 50%, 0.125 um2 for each of 21,000 instances. The first synthesis
-measures both averages (to be measured). If either is larger, the bank height
-steps up by 2.16 um and the lookup width follows from the equation above. The
-top has 14,526.6 um2 of channel, of which about 1,100 um2 is cells. The
-channels are sized by their wires.
+A bank has 3,017.3 um2 beside its macros (1,845.9 um2), of which its cells
+take 841.9 um2 after global placement. Its density therefore stays near 0.28
+against the target of 46%, which is listed as an open miss. The top has
+12,515.8 um2 of channel, of which its cells take 1,224.5 um2 after placement.
+The channels are sized by their wires.
 
 The partitions are placed at the positions in the following table.
 
 =========  ===========  ========================  ====================================
 Instance   Orientation  Lower-left corner (um)    Command pins / result pins face
 =========  ===========  ========================  ====================================
-u_bank0    R0           11.880, 82.080            north strip / lookup (east)
-u_bank1    MY           190.512, 82.080           north strip / lookup (west)
+u_bank0    R0           11.880, 72.090            north strip / lookup (east)
+u_bank1    MY           160.380, 72.090           north strip / lookup (west)
 u_bank2    MX           11.880, 11.880            south strip / lookup (east)
-u_bank3    R180         190.512, 11.880           south strip / lookup (west)
-u_lookup   R0           137.808, 11.880           banks on both sides
+u_bank3    R180         160.380, 11.880           south strip / lookup (west)
+u_lookup   R0           127.764, 11.880           banks on both sides
 =========  ===========  ========================  ====================================
 
 7.3 Bank Interior
@@ -581,43 +636,52 @@ u_lookup   R0           137.808, 11.880           banks on both sides
 In a bank drawn in R0 the command pins are on the north edge and the result
 and write-back pins on the east edge. The macro row stands along the south
 edge, which is the edge away from the command pins. The macro rows of all
-four copies then face the middle channel. From west to east the row holds the two
-tag macros and then the counter macros of way 0 and of way 1. The counter
+four copies then face the middle channel. From west to east the row holds the
+two tag macros and then the counter macros of way 0 and of way 1. The counter
 macros are nearest to the lookup/replay partition, because their write pins
-are driven from its E10 registers with no bank register in between. Macro
-origins are snapped to the site grid, and a back-to-back pair abuts within
-one site. A keep-out of 2 um runs along the top of each macro, and standard-cell
-rows start 35.64 um (132 rows) above the counter macros and 23.76 um (88 rows)
-above the tag macros. The rows in the 6 um gaps are too short for the usual
-tap insertion, and taps are placed in them explicitly.
+are driven from its E10 registers with no bank register in between. Every
+macro stands in MY, so that its pin edge faces east into a gap that no other
+pin edge shares. The macros cut every row beside them into up to seven
+segments, and each segment gets an end cap at both ends. M5 is closed over
+each macro's pin column, so that the router reaches the pins along M4. A via
+dropped onto a pin from M5 breaks spacing to the macro's own M4 supply
+stripes, which end 0.024 um from the pins.
 
 7.4 Pins and Tracks
 -------------------
 
 Partition pins are on M4 on the east and west edges and on M5 on the north and
-south edges. A bank has 200 pins on the edge that faces the lookup/replay
-partition (126 result, 74 write-back), one per six M4 tracks, and about 80 on
-its command edge. The lookup/replay partition has 400 bank pins on each side
-and about 270 more for the middle channel, which lie on its west edge around
-the middle channel. The four banks put about 1,100 signals across the top
-channels.
+south edges. A bank has 191 pins on the edge that faces the lookup/replay
+partition (126 result, 65 write-back) and 81 on its command edge. The
+result-edge pins stand two M4 tracks apart, as high on the edge as they fit,
+from about 28.1 to 47.3 um above the south edge of a bank in R0, so that few
+of them crowd the pin gap of the east counter macro below them. The
+lookup/replay partition has 382 bank pins on each side, and 273 ports for the
+middle channel on every second free track of its west edge, from 41.2 to
+67.3 um. The four banks put about 1,100 signals across the top channels.
 
-Because bank heights are a multiple of 2.16 um and widths a multiple of
-0.432 um, the positions above put the M4 pins of all four copies on die
-tracks at 0.012 + 0.048 n um and their M5 pins at 0.036 + 0.048 n um, with the
-partition's tracks offset 0.012 um from its origin. The top's M5 tracks are
-therefore offset 0.036 um. The lookup/replay partition, which is placed once,
-offsets its M4 and M5 tracks by 0.036 um to land on the same die tracks.
+A bank's own M4 and M5 tracks start 0.012 um from its origin. The top's M4
+tracks follow the result pins of bank 0 and its M5 tracks the command pins of
+bank 0, from y 0.006 um and from x 0.036 um. The middle
+channel is 495 half pitches of 0.024 um, an odd number, so the mirrored banks
+below it land on the same M4 tracks. The channel east of the lookup/replay
+partition is set in whole sites so that the mirrored banks east of it keep
+their M5 pins on the top's tracks. The lookup/replay partition starts its M4
+tracks at 0.030 um, so that the pins of the upright and the mirrored banks
+both land on them. Every bank result and write-back pin then stands on the
+same die track as its lookup pin, and every bank M5 pin lies on a top M5 track
+(run record Top level, first runs to detailed placement).
 
 =============
 8. Power Grid
 =============
 
 Each partition has M1 and M2 rails on the rows, M5 and M6 straps, and power
-pins on M6. The macros connect at their M4 supply pins to the M5 straps. The
-top has M1 and M2 rails in its channels and straps on M7, M8 and M9, with M8
-and M9 for power alone. The M7 straps cross the partitions and land on their
-M6 pins.
+pins on M6. The core M5 straps stand every 1.8 um, and each macro has M5
+straps of its own every 1.08 um over its M4 supply pins, joined to the M6
+straps. The top has M1 and M2 rails in its channels and straps on M7, M8 and
+M9, with M8 and M9 for power alone. The M7 straps cross the partitions and
+land on their M6 pins.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because
 their drops add. The shares are given in the following table, at the typical
@@ -632,16 +696,19 @@ total       3.0%    21.0 mV
 ==========  ======  ========
 
 Macro power for the drop is 2 mW for each single-port macro and 3 mW for each
-1R1W macro. That is 16 mW for a bank and 64 mW for the slice, or 1.38 W/mm2
+1R1W macro. That is 16 mW for a bank and 64 mW for the slice, or 1.83 W/mm2
 over the die before any logic, and 91 mA at 0.7 V. The logic power comes from
-the workload run (to be measured).
+the workload run (to be measured). Sign-off measures 0.25% in the bank and
+0.13% in the lookup/replay partition (run records Key bank to the final layout
+and sign-off, Lookup/replay partition to the final layout and sign-off). The
+drop of the top grid is to be measured.
 
 The top grid is fed from source points on M9 that stand for the chip's bump
 array. Each point lies under a bump pad about 16 um wide, and the points of
-each rail are at most 50 um apart. At the derived outline each rail has six
-columns at 50 um (x = 27.28 um upwards for VDD, 52.28 um upwards for VSS) and
-three rows (y = 26.14, 76.14 and 126.14 um), 18 points per rail, which is
-about 5 mA per point from the macros alone. The integration notes state this
+each rail are at most 50 um apart. Over the outline each rail has five
+columns of pads 50 um apart (x = 25 um upwards for VDD, 50 um upwards for
+VSS) and three rows (y = 16.15, 66.15 and 116.15 um), 15 pads per rail, which
+is about 6 mA per pad from the macros alone. The integration notes state this
 pitch as an assumption.
 
 =================
@@ -667,39 +734,33 @@ scan_in, scan_out (shift)       both      4.0 ns        5.975 ns
 
 The inside figure is the period less the outside delay and 25 ps of setup
 uncertainty. The input and output registers of the lookup interface are
-placed at the west edge. The scan budget is set by the project at 40% of the
-shift period.
+fenced into the west column, beside the lookup pins in the middle 48 um of the
+west edge. The scan budget is set by the project at 40% of the shift period.
 
 9.2 Clock Latency in the Output Budget
 --------------------------------------
 
 The 268 ps behind an output must cover the launching register's clock to
-output delay, the port buffer and the wire, and any offset of that register's
-clock from the reference of the budget. Measured from the mean arrival at the
-port registers, the latency itself drops out and only the spread among them
-counts, which is held within 30 ps. The decrypt pipeline,
-however, is clocked by the chip, so the chip's tree must deliver its clock at
-the same arrival, and whatever latency the slice adds to its port registers
-must be matched there. Measured from the ``clk`` port, the latency counts in
-full. An ordinary balanced tree would match the west-edge registers to leaves
-inside the five hardened partitions, at a latency of the order of 200 ps,
-which would leave about 68 ps for the register and the buffer.
+output delay, the port buffer and the wire, and the offset of that register's
+clock from the reference of the budget. The budgets count from the mean clock
+arrival at the slice's port registers, so the insertion delay of the tree
+drops out and only each register's offset from that mean counts. Sign-off
+holds every register on a port path within 5% of the period (41.7 ps) of the
+mean. The port registers (E1, E12 and ``lkp_ready``) therefore stay on the
+balanced tree with the rest of the top, because a short early branch would
+set them far from the mean and break that limit.
 
-The port registers (E1, E12 and ``lkp_ready``) are therefore clocked from a
-short branch taken from the ``clk`` port at the south-west corner, with a
-latency limit of 90 ps at the slow corner and a spread of at most 30 ps. Even
-against the ``clk`` port this leaves 178 ps, which covers a scan flip-flop's
-clock to output of about 95 ps and a port buffer into the 10 fF load of about
-57 ps at the slow corner (library tables at 20 ps slew), with about 25 ps for
-wire and OCV. The latency of this branch is a hand-off figure (to be
-measured).
+The decrypt pipeline is clocked by the chip. The chip must therefore clock the
+pipeline's interface registers at the slice's mean insertion delay to its port
+registers (Puku-KC Integration Notes, section 4). That delay is a hand-off
+figure (to be measured after the top's clock tree).
 
-The rest of the tree arrives later. Cycle 11 absorbs the difference on the
-response path. The E11 register beside the lookup/replay partition shares its
-latency, and the path from E11 to the early E12 registers loses only the
-difference between the two branches, with a flight of about 130 um. On the
-request path the late fan-out registers gain the same difference for the
-flight from E1.
+Cycle 11 absorbs the skew between the leaves of the lookup/replay partition
+and those of the top. The E11 register beside the partition is a top
+register, and the path from it to the E12 registers in the west column has a
+cycle of its own. After placement, with ideal clocks, the worst ``lkp_rsp_*``
+output has 107.4 ps of slack, ``lkp_ready`` 118.7 ps and the ``lkp_req_*``
+inputs 176.5 ps (run record Top level, first runs to detailed placement).
 
 9.3 Internal Budgets
 --------------------
@@ -709,13 +770,14 @@ The internal paths that bind are listed in the following table.
 ==================================  =====================================================
 Path                                Budget
 ==================================  =====================================================
-E1 to E2 fan-out registers          one cycle, about 320 um from the middle of the west
-                                    column to the fan-out of bank 1 or bank 3
+E1 to E2 fan-out registers          one cycle, about 270 um from the middle of the west
+                                    column to the fan-out of bank 1 or bank 3 (112.6 ps
+                                    of slack after placement)
 E2 to bank E3                       one cycle over a short distance beside the bank
 macro clock to output               218 ps, 240 ps with derate, leaving about 550 ps in
                                     cycle 4 for syndromes and wire after setup
 macro setup                         50 ps, 55 ps with derate
-E7 to lookup E8                     one cycle across an 11.88 um channel
+E7 to lookup E8                     one cycle across a channel of 11.88 or 10.908 um
 counter bypass (cycle 9)            one cycle, 2:1 select and compare of 48 bits
 lookup E10 to counter macro at E11  one cycle through two partition boundaries and the
                                     channel, into the macro's write pins
@@ -725,38 +787,55 @@ E10 to E11 to E12 response          one cycle each, see section 9.2
 9.4 Partition Budgets
 ---------------------
 
-The partition port budgets are derived from the first placed views and
-entered in the tables below. All figures are to be derived.
+The partition port budgets follow from where the registers stand on each
+side. Every budget counts from the mean clock arrival at the registers of the
+partition, so no share carries clock insertion delay. The outside share is the
+part of the 833.3 ps period that the other level takes, and the inside figure
+is what is left less 25 ps of setup uncertainty. In the shift mode every
+partition port has 30% of the 10 ns period outside.
 
 The key bank budgets are given in the following table.
 
-==================================  ===========  ==========  ====================
-Ports                               Direction    Other end   Budget (ps)
-==================================  ===========  ==========  ====================
-req_* from the fan-out copy         input        top E2      to be derived
-res_* result registers              output       lookup E8   to be derived
-wb_* write-back to the macro pins   input        lookup E10  to be derived
-sweeping                            output       top         to be derived
-rst_n                               input        top         to be derived
-clock latency, clk to registers                              to be derived
-clock latency, clk to macro pins                             to be derived
-==================================  ===========  ==========  ====================
+==================================  =========  ==========  ===========  ===========
+Ports                               Direction  Other end   Outside      Inside (ps)
+==================================  =========  ==========  ===========  ===========
+req_* from the fan-out copy         input      top E2      25% (208.3)  600.0
+rst_n                               input      top         25% (208.3)  600.0
+wb_* write-back to the macro pins   input      lookup E10  50% (416.7)  391.7
+res_* result registers              output     lookup E8   50% (416.7)  391.7
+sweeping                            output     top         60% (500.0)  308.3
+scan_en, scan_in                    input      top         25% (208.3)  600.0
+scan_out                            output     top         50% (416.7)  391.7
+==================================  =========  ==========  ===========  ===========
+
+The write-back is the one partition input that reaches a macro without a
+register, so its share inside the bank must hold the sweep multiplexer, the
+hold buffers before the write pins and 55 ps of derated macro setup. Results
+and write-back cross a channel of at most 12 um, so the cycle is split evenly,
+and the lookup/replay partition takes the same figures from the other side.
 
 The lookup/replay budgets are given in the following table.
 
-==================================  ===========  ==========  ====================
-Ports                               Direction    Other end   Budget (ps)
-==================================  ===========  ==========  ====================
-req_* from the fan-out copy         input        top E2      to be derived
-bank_res_* bank results             input        bank E7     to be derived
-wb_* write-back, one copy per bank  output       bank E11    to be derived
-rsp_* response                      output       top E11     to be derived
-prb_* probe result                  output       top         to be derived
-pro_* promotion request             output       top         to be derived
-err_* error events                  output       top         to be derived
-rst_n                               input        top         to be derived
-clock latency, clk to registers                              to be derived
-==================================  ===========  ==========  ====================
+==================================  =========  ==========  ===========  ===========
+Ports                               Direction  Other end   Outside      Inside (ps)
+==================================  =========  ==========  ===========  ===========
+req_* from the fan-out copy         input      top E2      50% (416.7)  391.7
+rst_n                               input      top         25% (208.3)  600.0
+bank_res_* bank results             input      bank E7     50% (416.7)  391.7
+wb_* write-back, one copy per bank  output     bank E11    50% (416.7)  391.7
+rsp_*, prb_*, pro_*, err_*          output     top         60% (500.0)  308.3
+scan_en, scan_in                    input      top         25% (208.3)  600.0
+scan_out                            output     top         50% (416.7)  391.7
+==================================  =========  ==========  ===========  ===========
+
+Both partitions meet their budgets at sign-off on their final layouts. The
+bank has 36.4 ps of setup slack at SS, 13.8 ps of hold slack at FF and a port
+skew of 9.3 ps, and its tree has 129 to 142 ps of latency at the slow corner,
+macros included, by the tree builder's estimate (run record Key bank to the
+final layout and sign-off). The lookup/replay partition has 47.5 ps, 9.7 ps
+and 11.5 ps (run record Lookup/replay partition to the final layout and
+sign-off), and its latency is to be measured. The budgets have not yet been
+compared with the top's flat timing.
 
 =================
 10. Size and Ways
@@ -775,30 +854,55 @@ WAYS    Entries  Macros  Key-store bits   Macro row   Floorplan
 ======  =======  ======  ===============  ==========  ===========================
 
 At 1 the way field stays one bit wide and is tied to 0, and the key-store
-address keeps its 11 bits. At 3 the macro row does not fit the 114 um bank.
+address keeps its 11 bits. At 3 the bank widens by 51.44 um, and the bank and
+the outline are derived again.
 
-Cells are counted after the first synthesis and after the first placement.
-``WAYS`` is then set to the value whose relative errors against 111,000
-placed instances and 24 macros add up to the least, with N placed instances
-and M macros::
+``WAYS`` is set to the value whose relative errors against 111,000 placed
+instances and 24 macros add up to the least, with N placed instances and M
+macros::
 
   error = abs(N - 111,000) / 111,000 + abs(M - 24) / 24
 
 Because 1 and 3 start 0.5 behind on macros, 2 is kept unless its instance
-error exceeds that of another value by more than 0.5. The counts are entered
-in the following table, and the planned sizes in this document are then
-corrected to the measured counts.
+error exceeds that of another value by more than 0.5.
 
-======  ==================  ==================  =================  ==============
-WAYS    Synthesis cells     Placed instances    Instance error     Total error
-======  ==================  ==================  =================  ==============
-1       to be measured      to be measured      to be measured     to be measured
-2       to be measured      to be measured      to be measured     to be measured
-3       to be measured      to be measured      to be measured     to be measured
-======  ==================  ==================  =================  ==============
+The design was built at ``WAYS`` of 2, and its counts are given per level in
+the following table. Synthesis cells exclude the partitions at the top.
+Placed instances are counted at the stage named, and the top's count leaves
+out the five partition instances that its own figure (10,740) includes.
 
-The chosen value and its reason are entered here after the first synthesis
-(to be decided).
+=========  ======  ==========  ================  =========================================================
+Level      Copies  Synthesis   Placed            Run record
+                   cells       instances
+=========  ======  ==========  ================  =========================================================
+kc_bank    4       3,954       7,139 (final)     Key bank to the final layout and sign-off
+kc_lookup  1       5,161       9,550 (final)     Lookup/replay partition to the final layout and sign-off
+kc_slice   1       4,860       10,735 (placed)   Top level, first runs to detailed placement
+total              25,837      48,841
+=========  ======  ==========  ================  =========================================================
+
+The values 1 and 3 were not built, and their counts are estimates. Of the
+bank's 1,247 flip-flops, 291 belong to each way (its read words, syndromes
+and compare results), which is 23.3%. The bank's cells and placed instances
+are scaled by that share for each way added or removed, which is 923 cells
+and 1,666 placed instances per bank, and the lookup/replay partition and the
+top are taken as unchanged. The counts and errors are given in the following
+table.
+
+======  ========  ===============  ================  ==============  ===========
+WAYS    Basis     Synthesis cells  Placed instances  Instance error  Total error
+======  ========  ===============  ================  ==============  ===========
+1       estimate  about 22,100     about 42,200      0.62            1.12
+2       measured  25,837           48,841            0.56            0.56
+3       estimate  about 29,500     about 55,500      0.50            1.00
+======  ========  ===============  ================  ==============  ===========
+
+``WAYS`` is 2. It has the least total error, because a third way would lower
+the instance error by only 0.06 while it adds 0.5 on macros, and it would
+need a macro row of 154.32 um and a new floorplan. The slice stays 56% below
+the customer's estimate of placed instances, because the specified function
+needs far fewer cells than estimated, and no logic is added to reach a size.
+This miss is listed as open with its figure and cause.
 
 ========
 11. Scan
@@ -806,24 +910,30 @@ The chosen value and its reason are entered here after the first synthesis
 
 Each partition has separate chains and scan ports, declared in its RTL and
 stitched in the layout. No chain mixes clock domains, and no chain holds more
-than 600 flip-flops. The chains are listed in the following table.
+than 600 flip-flops. The chains are listed in the following table, with the
+flip-flops and chain lengths of the stitched layouts.
 
-=============  ======  ========  ===================  =========  ================  ================
-Level          Chains  Clock     Top ports            Capacity   Flip-flops        Longest chain
-=============  ======  ========  ===================  =========  ================  ================
-u_bank0        4       clk       scan_in[3:0]         2,400      to be measured    to be measured
-u_bank1        4       clk       scan_in[7:4]         2,400      to be measured    to be measured
-u_bank2        4       clk       scan_in[11:8]        2,400      to be measured    to be measured
-u_bank3        4       clk       scan_in[15:12]       2,400      to be measured    to be measured
-u_lookup       6       clk       scan_in[21:16]       3,600      to be measured    to be measured
-top            4       clk       scan_in[25:22]       2,400      to be measured    to be measured
-top            1       ring_clk  scan_in[26]          600        to be measured    to be measured
-=============  ======  ========  ===================  =========  ================  ================
+=============  ======  ========  ===================  =========  ==========  =============
+Level          Chains  Clock     Top ports            Capacity   Flip-flops  Chain lengths
+=============  ======  ========  ===================  =========  ==========  =============
+u_bank0        4       clk       scan_in[3:0]         2,400      1,247       311 to 312
+u_bank1        4       clk       scan_in[7:4]         2,400      1,247       311 to 312
+u_bank2        4       clk       scan_in[11:8]        2,400      1,247       311 to 312
+u_bank3        4       clk       scan_in[15:12]       2,400      1,247       311 to 312
+u_lookup       6       clk       scan_in[21:16]       3,600      2,307       to be measured
+top            4       clk       scan_in[25:22]       2,400      1,286       320 to 322
+top            1       ring_clk  scan_in[26]          600        288         288
+=============  ======  ========  ===================  =========  ==========  =============
 
-``scan_out`` uses the same bit numbers as ``scan_in``, 27 chains in all. The
-largest known register groups fit well, for example the update table (420
-flip-flops) and the bank matrix rows (336). At 100 MHz a chain of 600
-flip-flops shifts in 6 us.
+The bank figures come from the run record Key bank, first run to detailed
+placement, and the top's from the run record Top level, first runs to
+detailed placement. The lookup/replay figure is the flip-flop count of its
+synthesized netlist (run record Lookup/replay partition, first runs to
+detailed placement), and its chain lengths are to be measured. The
+asynchronous flip-flops of the reset synchronisers are on no chain
+(section 6.4), and the 22 flip-flops of the clock-domain synchronisers are
+kept off the chains, so that each first stage drives only its second stage.
+``scan_out`` uses the same bit numbers as ``scan_in``, 27 chains in all.
 
 ================
 12. Late Changes
