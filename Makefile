@@ -242,6 +242,8 @@ all: $(addsuffix -place,$(LEVELS))
 # The key bank runs to global placement and is proved equal to its RTL; every
 # level's constraints pass early sign-off on what it has, a layout or its
 # synthesized netlist.
+CI_CHECKS ?= lock,design,bench,coverage,mutants
+
 ci: tools-check
 	$(MAKE) kc_bank-gplace
 	$(MAKE) kc_bank-equiv
@@ -249,12 +251,12 @@ ci: tools-check
 	$(MAKE) kc_bank-early EARLY_STAGE=gplace
 	for level in $(LEVELS); do \
 	  test -f signoff/$$level.toml || { echo "ci: no sign-off configuration for $$level"; exit 1; }; \
-	  $(SIGNOFF) run -j $(THREADS) signoff/$$level.toml --only lock,design,bench || exit 1; \
+	  $(SIGNOFF) run -j $(THREADS) signoff/$$level.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-$$level || exit 1; \
 	done
-	for level in kc_lookup kc_slice; do \
-	  $(MAKE) $$level-synth && \
-	  $(SIGNOFF) run -j $(THREADS) signoff/$$level.toml --early $(BUILD)/$$level/synth.v --out $(BUILD)/signoff/$$level.early || exit 1; \
-	done
+	$(MAKE) kc_lookup-synth
+	$(SIGNOFF) run -j $(THREADS) signoff/kc_lookup.toml --early $(BUILD)/kc_lookup/synth.v --out $(BUILD)/signoff/kc_lookup.early
+	$(MAKE) kc_slice-synth
+	$(SIGNOFF) run -j $(THREADS) signoff/kc_slice.toml -D partitions=boxes --early $(BUILD)/kc_slice/synth.v --out $(BUILD)/signoff/kc_slice.early
 
 # protocol models, outside CI
 model:
@@ -262,4 +264,11 @@ model:
 	$(MAKE) -C model model
 
 signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb) $(foreach level,$(VIEW_LEVELS),$(BUILD)/$(level)/$(level).lef)
-	for level in $(LEVELS); do $(SIGNOFF) run -j $(THREADS) signoff/$$level.toml --out $(BUILD)/signoff/$$level || exit 1; done
+	failed=""; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run -j $(THREADS) signoff/$$level.toml --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
+
+include scripts/checks.mk
