@@ -112,9 +112,10 @@ module kc_install (
   logic                           queue_push;
   logic                           queue_pop;
 
-  // a full queue drops the request
+  // A full queue drops the request. A promotion gives way to a command that
+  // has arrived, and a command waits for a promotion that has started.
   assign queue_push = pro_valid & enable_q & (queue_count_q != (QUEUE_BITS+1)'(PROMOTE_DEPTH));
-  assign queue_pop  = (state_q == IDLE) & ~cmd_pending_q & enable_q & (queue_count_q != '0);
+  assign queue_pop  = (state_q == IDLE) & ~cmd_valid & ~cmd_pending_q & enable_q & (queue_count_q != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !enable_q) begin
@@ -239,6 +240,8 @@ module kc_install (
   // A rekey writes the slot that holds the key ID, or else the slot that is
   // not current. Any slot written other than the current one is marked new,
   // even when it held the key ID already, so that its first frame promotes it.
+  // A rewritten current slot marks a new other slot old, so that a promotion
+  // still queued for that slot cannot demote the key installed last.
   logic       rekey_slot;
   logic [2:0] rekey_state;
   logic [8:0] rekey_entry;
@@ -253,7 +256,15 @@ module kc_install (
     end
   end
 
-  assign rekey_state = (rekey_slot == entry_current) ? entry_state : {entry_current, OTHER_NEW};
+  always_comb begin
+    if (rekey_slot != entry_current) begin
+      rekey_state = {entry_current, OTHER_NEW};
+    end else if (entry_other == OTHER_NEW) begin
+      rekey_state = {entry_current, OTHER_OLD};
+    end else begin
+      rekey_state = entry_state;
+    end
+  end
 
   always_comb begin
     rekey_entry      = probe_entry_q;

@@ -26,6 +26,7 @@ module kc_ring_node (
 
   // status of the last command
   input  logic        status_load,
+  output logic        status_read,
   input  logic [3:0]  status_code,
   input  logic [3:0]  status_opcode,
   input  logic [1:0]  status_seq,
@@ -152,6 +153,8 @@ module kc_ring_node (
       end
     end
   end
+
+  assign status_read = read_status;
 
   assign cmd_start  = cmd_accept;
   assign cmd_opcode = ring_in_data[3:0];

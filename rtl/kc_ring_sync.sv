@@ -39,6 +39,8 @@ module kc_ring_sync (
   output logic        ring_cmd_ready,
   output logic        ring_busy,
 
+  input  logic        ring_status_read,
+
   output logic        ring_status_load,
   output logic [3:0]  ring_status_code,
   output logic [3:0]  ring_status_opcode,
@@ -106,19 +108,25 @@ module kc_ring_sync (
   logic        ring_pending_q;
   logic        ring_cmd_req_q;
   logic        ring_reset_reply_q;
+  logic        ring_sts_held_q;
   logic        ring_sts_ack_q;
-  logic        ring_resync_q;
   logic [1:0]  ring_settle_q;
 
   logic        ring_abort;
   logic        ring_capture;
+  logic        ring_release;
   logic        ring_settled;
 
-  // An outstanding command is closed with CORE_RESET once the core is seen in
-  // reset, because the core side has lost it.
+  // Once the core is seen in reset, the request is withdrawn and an
+  // outstanding command is closed with CORE_RESET, because the core side has
+  // lost it. A command whose status was already taken keeps that status.
   assign ring_abort   = ring_busy_q & ring_core_in_reset;
-  assign ring_capture = ring_sts_req_sync & ~ring_sts_ack_q & ~ring_cmd_req_q & ring_core_running;
-  assign ring_settled = (ring_settle_q == 2'd3);
+  assign ring_capture = ring_sts_req_sync & ~ring_sts_ack_q & ~ring_sts_held_q & ~ring_cmd_req_q
+                      & ring_core_running & ring_settled;
+
+  // The status is acknowledged when software reads it, and only while the
+  // core still offers it. A core reset withdraws the offer without an ack.
+  assign ring_release = ring_status_read & ring_sts_held_q & ring_sts_req_sync & ring_core_running;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
@@ -126,6 +134,7 @@ module kc_ring_sync (
       ring_pending_q     <= 1'b0;
       ring_cmd_req_q     <= 1'b0;
       ring_reset_reply_q <= 1'b0;
+      ring_sts_held_q    <= 1'b0;
       ring_sts_ack_q     <= 1'b0;
     end else begin
       ring_reset_reply_q <= ring_cmd_start & ring_core_in_reset;
@@ -141,39 +150,46 @@ module kc_ring_sync (
       end
 
       if (ring_capture) begin
-        ring_busy_q    <= 1'b0;
+        ring_busy_q     <= 1'b0;
+        ring_sts_held_q <= 1'b1;
+      end else if (ring_status_read) begin
+        ring_sts_held_q <= 1'b0;
+      end
+
+      if (ring_release) begin
         ring_sts_ack_q <= 1'b1;
       end else if (ring_sts_ack_q && !ring_sts_req_sync) begin
         ring_sts_ack_q <= 1'b0;
       end
 
-      if (ring_abort) begin
-        ring_busy_q    <= 1'b0;
+      if (ring_core_in_reset) begin
         ring_pending_q <= 1'b0;
         ring_cmd_req_q <= 1'b0;
       end
+      if (ring_abort) begin
+        ring_busy_q <= 1'b0;
+      end
     end
   end
 
-  // After a ring reset the core may still run a command that the ring side no
-  // longer knows. New commands wait until the core is seen idle, so that its
-  // held status is read first and never taken for that of a later command.
-  // The settle count covers the synchroniser delay of the core-busy level.
+  // The synchronisers keep sampling through a ring reset, but a core level
+  // may have changed in reaction to the reset itself. The settle count holds
+  // off commands and status captures until such a change has come through.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      ring_resync_q <= 1'b1;
       ring_settle_q <= '0;
-    end else begin
-      if (!ring_settled) begin
-        ring_settle_q <= ring_settle_q + 1'b1;
-      end
-      if (ring_settled && !ring_core_busy_sync && !ring_sts_req_sync) begin
-        ring_resync_q <= 1'b0;
-      end
+    end else if (!ring_settled) begin
+      ring_settle_q <= ring_settle_q + 1'b1;
     end
   end
 
-  assign ring_cmd_ready = ~ring_busy_q & ~ring_reset_reply_q & ~ring_resync_q;
+  assign ring_settled = (ring_settle_q == 2'd3);
+
+  // A new command waits until the core is idle and offers no status, so
+  // that a status still in transfer is never taken for that of a later
+  // command.
+  assign ring_cmd_ready = ~ring_busy_q & ~ring_reset_reply_q & ring_settled
+                        & ~ring_core_busy_sync & ~ring_sts_req_sync;
   assign ring_busy      = ring_busy_q | ring_reset_reply_q;
 
   // ---------------------------------------------------------------------------
@@ -298,9 +314,10 @@ module kc_ring_sync (
   // Status return
   // ---------------------------------------------------------------------------
 
-  // The status is held until the ring side acknowledges it, also across a
-  // ring reset. The request is raised only while the acknowledge is low, so
-  // that a stale acknowledge never completes a new status.
+  // The status and the busy level are held until the ring side acknowledges
+  // the status, which it does when software reads it, so they survive a ring
+  // reset. The request is raised only while the acknowledge is low, so that
+  // a stale acknowledge never completes a new status.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_state_q   <= CORE_IDLE;
@@ -329,12 +346,12 @@ module kc_ring_sync (
           if (core_sts_ack_sync) begin
             core_state_q   <= CORE_RELEASE;
             core_sts_req_q <= 1'b0;
+            core_busy_q    <= 1'b0;
           end
         end
         CORE_RELEASE: begin
           if (!core_sts_ack_sync) begin
             core_state_q <= CORE_IDLE;
-            core_busy_q  <= 1'b0;
           end
         end
         default: begin
