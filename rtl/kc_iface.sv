@@ -63,7 +63,6 @@ module kc_iface (
   output logic [47:0]       lookup_req_addr,
   output logic [1:0]        lookup_req_key_id,
   output logic [47:0]       lookup_req_pn,
-  output logic              lookup_req_group,
   output logic [15:0]       lookup_req_tag,
   output logic [1:0]        lookup_req_bank,
   output logic              lookup_req_way,
@@ -232,7 +231,6 @@ module kc_iface (
   logic [47:0] lookup_addr_q;
   logic [1:0]  lookup_key_id_q;
   logic [47:0] lookup_pn_q;
-  logic        lookup_group_q;
   logic [15:0] lookup_tag_q;
   logic [1:0]  lookup_bank_q;
   logic        lookup_way_q;
@@ -253,7 +251,6 @@ module kc_iface (
     lookup_addr_q      <= slot_addr;
     lookup_key_id_q    <= slot_key_id;
     lookup_pn_q        <= slot_pn;
-    lookup_group_q     <= slot_group;
     lookup_tag_q       <= in_tag_q;
     lookup_bank_q      <= op_bank;
     lookup_way_q       <= op_way;
@@ -267,7 +264,6 @@ module kc_iface (
   assign lookup_req_addr      = lookup_addr_q;
   assign lookup_req_key_id    = lookup_key_id_q;
   assign lookup_req_pn        = lookup_pn_q;
-  assign lookup_req_group     = lookup_group_q;
   assign lookup_req_tag       = lookup_tag_q;
   assign lookup_req_bank      = lookup_bank_q;
   assign lookup_req_way       = lookup_way_q;

@@ -15,7 +15,6 @@ module kc_lookup (
   input  logic [47:0]            req_addr,
   input  logic [1:0]             req_key_id,
   input  logic [47:0]            req_pn,
-  input  logic                   req_group,
   input  logic [15:0]            req_tag,
   input  logic [1:0]             req_bank,
   input  logic                   req_way,

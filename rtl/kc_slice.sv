@@ -105,7 +105,6 @@ module kc_slice
   logic [47:0]      lookup_req_addr;
   logic [1:0]       lookup_req_key_id;
   logic [47:0]      lookup_req_pn;
-  logic             lookup_req_group;
   logic [15:0]      lookup_req_tag;
   logic [1:0]       lookup_req_bank;
   logic             lookup_req_way;
@@ -188,6 +187,7 @@ module kc_slice
   logic             ring_cmd_ready;
   logic             ring_busy;
   logic             ring_status_load;
+  logic             ring_status_read;
   logic [3:0]       ring_status_code;
   logic [3:0]       ring_status_opcode;
   logic [1:0]       ring_status_seq;
@@ -249,7 +249,6 @@ module kc_slice
     .lookup_req_addr      (lookup_req_addr),
     .lookup_req_key_id    (lookup_req_key_id),
     .lookup_req_pn        (lookup_req_pn),
-    .lookup_req_group     (lookup_req_group),
     .lookup_req_tag       (lookup_req_tag),
     .lookup_req_bank      (lookup_req_bank),
     .lookup_req_way       (lookup_req_way),
@@ -338,6 +337,7 @@ module kc_slice
     .cmd_ready       (ring_cmd_ready),
     .cmd_busy        (ring_busy),
     .status_load     (ring_status_load),
+    .status_read     (ring_status_read),
     .status_code     (ring_status_code),
     .status_opcode   (ring_status_opcode),
     .status_seq      (ring_status_seq),
@@ -378,6 +378,7 @@ module kc_slice
     .ring_arg_pn          (ring_arg_pn),
     .ring_cmd_ready       (ring_cmd_ready),
     .ring_busy            (ring_busy),
+    .ring_status_read     (ring_status_read),
     .ring_status_load     (ring_status_load),
     .ring_status_code     (ring_status_code),
     .ring_status_opcode   (ring_status_opcode),
@@ -545,7 +546,6 @@ module kc_slice
     .req_addr            (lookup_req_addr),
     .req_key_id          (lookup_req_key_id),
     .req_pn              (lookup_req_pn),
-    .req_group           (lookup_req_group),
     .req_tag             (lookup_req_tag),
     .req_bank            (lookup_req_bank),
     .req_way             (lookup_req_way),

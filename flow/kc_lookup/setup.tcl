@@ -39,7 +39,7 @@ set ::level_bank_sides {
 
 # Ports of the middle channel on the west edge, in order along the edge.
 set ::level_middle_pins {
-  req_valid req_op* req_not_ready req_init req_bank* req_way req_slot req_key_id* req_group
+  req_valid req_op* req_not_ready req_init req_bank* req_way req_slot req_key_id*
   req_addr* req_pn* req_tag*
   rsp_valid rsp_hit rsp_drop* rsp_key_addr* rsp_tag*
   prb_valid prb_found prb_bank* prb_way prb_entry* prb_bucket* prb_way_valid* prb_way_ecc*
