@@ -94,7 +94,6 @@ package kc_ref_model;
     bit          promotes;
     bit          error_event;
     logic [2:0]  errors_set;
-    logic [2:0]  errors_may;
     int          bank;
     int          bucket;
     int          way;
@@ -122,6 +121,16 @@ package kc_ref_model;
     int          slot;
   } promotion_t;
 
+  // a counter write and the value it replaced
+  typedef struct {
+    longint      slot;
+    int          bank;
+    int          bucket;
+    int          way;
+    int          index;
+    logic [47:0] replaced;
+  } counter_write_t;
+
   typedef struct {
     logic [3:0]  code;
     bit          key_addr_valid;
@@ -142,15 +151,15 @@ package kc_ref_model;
     entry_t      tags [4][128][2];
     logic [47:0] counters [4][128][2][2];
     longint      counter_slot [4][128][2][2];
+    counter_write_t counter_writes [$];
     bit          enabled;
     real         enable_change_ns;
 
     // promotion requests not yet drained, duplicates included
     promotion_t  promotions [$];
 
-    // sticky errors: bits set for certain and bits that may be set
+    // sticky errors
     logic [2:0]  errors_set;
-    logic [2:0]  errors_may;
     real         errors_change_ns;
 
     // ring node
@@ -195,7 +204,6 @@ package kc_ref_model;
       enabled = 0;
       enable_change_ns = 0.0;
       errors_set = '0;
-      errors_may = '0;
       errors_change_ns = 0.0;
       core_in_reset = 1;
       reset_change_ns = 0.0;
@@ -226,6 +234,7 @@ package kc_ref_model;
         end
       end
       promotions.delete();
+      counter_writes.delete();
     endfunction
 
     function logic [6:0] bucket_of(int bank, logic [47:0] addr);
@@ -289,14 +298,21 @@ package kc_ref_model;
       return $countones(mask[54:0]);
     endfunction
 
-    static function bit any_single_counter_fault();
-      logic [47:0] key;
-      if (kc_fault_pkg::counter_fault.first(key)) begin
-        do begin
-          if (counter_fault_bits(key) == 1) return 1;
-        end while (kc_fault_pkg::counter_fault.next(key));
+    // The macro word that a read in this slot returns. A write lands at its
+    // edge 11 and a read samples at edge 4, so writes up to seven slots ahead
+    // of the reader have not landed yet. Installs at an unknown slot count as
+    // landed.
+    function logic [47:0] macro_counter(int bank, int bucket, int way, int index, longint slot);
+      logic [47:0] value;
+      value = counters[bank][bucket][way][index];
+      for (int i = counter_writes.size() - 1; i >= 0; i--) begin
+        if (counter_writes[i].bank == bank && counter_writes[i].bucket == bucket &&
+            counter_writes[i].way == way && counter_writes[i].index == index) begin
+          if (counter_writes[i].slot < slot - BYPASS_SLOTS) break;
+          value = counter_writes[i].replaced;
+        end
       end
-      return 0;
+      return value;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -367,7 +383,6 @@ package kc_ref_model;
       result.counter_write = 0;
       result.promotes = 0;
       result.errors_set = '0;
-      result.errors_may = '0;
       result.bank = found.bank;
       result.way = found.way;
       result.bucket = found.bucket[found.bank];
@@ -375,12 +390,18 @@ package kc_ref_model;
       result.pn = pn;
       if (found.any_ecc) result.errors_set[0] = 1;
       if (found.corrected) result.errors_set[2] = 1;
-      if (any_single_counter_fault()) result.errors_may[2] = 1;
 
       if (!found.found) begin
         result.drop = found.any_ecc ? DROP_ECC : DROP_MISS;
-        result.error_event = (result.errors_set != 0) || (result.errors_may != 0);
+        result.error_event = (result.errors_set != 0);
         return result;
+      end
+
+      // Both counter words of the way that holds the entry are corrected, and
+      // a single-bit error in either is reported, used or not.
+      for (int s = 0; s < 2; s++) begin
+        if (counter_fault_bits(macro_counter(found.bank, result.bucket, found.way, s, slot)) == 1)
+          result.errors_set[2] = 1;
       end
 
       // slot pick by key ID
@@ -391,7 +412,7 @@ package kc_ref_model;
       end
       if (pick < 0) begin
         result.drop = DROP_NO_KEY;
-        result.error_event = (result.errors_set != 0) || (result.errors_may != 0);
+        result.error_event = (result.errors_set != 0);
         return result;
       end
       result.slot = pick;
@@ -407,7 +428,6 @@ package kc_ref_model;
           result.error_event = 1;
           return result;
         end
-        if (bits == 1) result.errors_set[2] = 1;
       end
 
       result.hit = 1;
@@ -420,16 +440,13 @@ package kc_ref_model;
       else begin
         result.drop = DROP_REPLAY;
       end
-      result.error_event = (result.errors_set != 0) || (result.errors_may != 0);
+      result.error_event = (result.errors_set != 0);
       return result;
     endfunction
 
     function void commit(longint slot, lookup_t result, real now_ns);
       promotion_t request;
-      if (result.counter_write) begin
-        counters[result.bank][result.bucket][result.way][result.slot] = result.pn;
-        counter_slot[result.bank][result.bucket][result.way][result.slot] = slot;
-      end
+      if (result.counter_write) write_counter(result.bank, result.bucket, result.way, result.slot, result.pn, slot);
       if (result.promotes) begin
         request.addr = tags[result.bank][result.bucket][result.way].addr;
         request.key_id = slot_key(tags[result.bank][result.bucket][result.way], result.slot);
@@ -439,10 +456,9 @@ package kc_ref_model;
         request.slot = result.slot;
         promotions.push_back(request);
       end
-      if ((errors_set | result.errors_set) != errors_set || (errors_may | result.errors_may) != errors_may)
+      if ((errors_set | result.errors_set) != errors_set)
         errors_change_ns = now_ns;
       errors_set |= result.errors_set;
-      errors_may |= result.errors_may;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -525,7 +541,10 @@ package kc_ref_model;
               entry.key1 = key_id;
               entry.flag1 = group;
             end
+            // A rewritten current slot makes a new other slot old, so that the
+            // key installed last stays current.
             if (pick != int'(entry.state[2])) entry.state[1:0] = OTHER_NEW;
+            else if (entry.state[1:0] == OTHER_NEW) entry.state[1:0] = OTHER_OLD;
             tags[found.bank][bucket][found.way] = entry;
             write_counter(found.bank, bucket, found.way, pick, pn, slot);
             result.key_addr_valid = 1;
@@ -608,7 +627,6 @@ package kc_ref_model;
 
         CMD_CLEAR_ERRORS: begin
           errors_set = '0;
-          errors_may = '0;
           errors_change_ns = now_ns;
         end
 
@@ -620,19 +638,26 @@ package kc_ref_model;
     endfunction
 
     function void write_counter(int bank, int bucket, int way, int slot_index, logic [47:0] value, longint slot);
+      counter_write_t record;
+      record.slot = slot;
+      record.bank = bank;
+      record.bucket = bucket;
+      record.way = way;
+      record.index = slot_index;
+      record.replaced = counters[bank][bucket][way][slot_index];
+      counter_writes.push_back(record);
+      while (counter_writes.size() > 0 && counter_writes[0].slot < slot - 4 * BYPASS_SLOTS)
+        void'(counter_writes.pop_front());
       counters[bank][bucket][way][slot_index] = value;
       counter_slot[bank][bucket][way][slot_index] = slot;
     endfunction
 
-    // The engine's probe reads the tag words too.
+    // The engine's probe reads the tag words, and no counter word.
     function void note_probe(probe_t found, real now_ns);
       logic [2:0] more;
-      logic [2:0] maybe;
       more = {found.corrected, 1'b0, found.any_ecc};
-      maybe = {any_single_counter_fault(), 2'b00};
-      if ((errors_set | more) != errors_set || (errors_may | maybe) != errors_may) errors_change_ns = now_ns;
+      if ((errors_set | more) != errors_set) errors_change_ns = now_ns;
       errors_set |= more;
-      errors_may |= maybe;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -652,7 +677,6 @@ package kc_ref_model;
       if (enabled) enable_change_ns = now_ns;
       enabled = 0;
       errors_set = '0;
-      errors_may = '0;
       errors_change_ns = now_ns;
       core_in_reset = 1;
       reset_change_ns = now_ns;
@@ -877,7 +901,6 @@ package kc_ref_model;
         end
         REG_ERRORS: begin
           value = {13'd0, errors_set};
-          mask = {13'h1FFF, ~(errors_may & ~errors_set)};
           if (now_ns - errors_change_ns < SETTLE_NS) mask[2:0] = 3'b000;
         end
         REG_NODE:     value = {enumerated, 9'd0, node};

@@ -45,12 +45,24 @@ module kc_tb;
 
   // P and Q are the first clk and ring_clk edges after rst_n and ring_rst_n
   // rise. The first request accepted is sampled at P+3 and the first ring
-  // word is taken at Q+2.
+  // word is taken at Q+2. With test_mode at 1 the reset synchronisers are
+  // bypassed, and both come two edges earlier.
   localparam int     FIRST_ACCEPTED    = 3;
   localparam int     FIRST_RING_WORD   = 2;
+  localparam int     SYNC_STAGES       = 2;
   localparam int     SCAN_CHAINS       = 27;
   localparam int     PROMOTION_DEPTH   = 4;
-  localparam longint WATCHDOG_CYCLES   = 45000;
+  localparam longint WATCHDOG_CYCLES   = 150000;
+
+  // Key IDs of slots 0 and 1 in the seven steps of the error sweep. Each step
+  // rekeys the slot that is not current and promotes it, so that every slot
+  // holds every key ID once.
+  localparam int SWEEP_STEPS = 7;
+  localparam int SWEEP_KEYS [SWEEP_STEPS][2] = '{'{0, 1}, '{2, 1}, '{2, 3}, '{1, 3}, '{1, 0}, '{3, 0}, '{3, 2}};
+
+  // single-bit positions of a tag word and of a counter word's code
+  localparam int TAG_POSITIONS     = 64;
+  localparam int COUNTER_POSITIONS = 55;
 
   // kinds of directed pipeline slots
   localparam int SLOT_FILL    = 0;
@@ -226,6 +238,8 @@ module kc_tb;
     longint fall_edge    = -1000;
     longint release_edge = -1000;
     longint first_accept = -1;
+    int     first_accepted  = FIRST_ACCEPTED;
+    int     first_ring_word = FIRST_RING_WORD;
     longint sampled_edge [logic [15:0]];
 
     // request on the port this cycle, for the sampling edge
@@ -382,8 +396,8 @@ module kc_tb;
 
       sampled_edge[drive_tag] = edge_count;
 
-      // not accepted from the first edge of a core reset to P+2
-      if (pins.rst_n !== 1'b1 || edge_count < release_edge + 1 + FIRST_ACCEPTED) return;
+      // not accepted from the first edge of a core reset until the first accepted edge
+      if (pins.rst_n !== 1'b1 || edge_count < release_edge + 1 + first_accepted) return;
       if (first_accept < 0) first_accept = edge_count - release_edge - 1;
 
       entry.tag = drive_tag;
@@ -509,7 +523,7 @@ module kc_tb;
     function automatic void ring_rise();
       ring_edges = ring_edges + 1;
       ring_taken = pins.ring_in_valid === 1'b1 && pins.ring_rst_n === 1'b1 &&
-                   ring_edges >= ring_release_edge + 1 + FIRST_RING_WORD;
+                   ring_edges >= ring_release_edge + 1 + first_ring_word;
     endfunction
 
     // every word taken comes back one ring cycle later
@@ -905,7 +919,7 @@ module kc_tb;
       pins.ring_rst_n = 1'b1;
       ring_release_edge = ring_edges;
       ring_rx.delete();
-      if (hold_off) repeat (FIRST_RING_WORD) @(posedge ring_clk);
+      if (hold_off) repeat (first_ring_word) @(posedge ring_clk);
     endtask
 
     // both resets asserted close together, each at its own length
@@ -921,16 +935,37 @@ module kc_tb;
       model.ring_reset_state();
     endtask
 
+    // Both resets, with test_mode changed while both are asserted so that no
+    // reset output glitches.
+    task automatic both_resets_switching(input bit bypass);
+      fork
+        core_reset_pulse(core_reset_length(), OUTCOME_CORE_RESET);
+        begin
+          #(random_below(3000) / 1000.0);
+          ring_reset_pulse(RING_RESET_NS);
+        end
+        begin
+          while (pins.rst_n !== 1'b0 || pins.ring_rst_n !== 1'b0) #0.05;
+          test_mode = bypass;
+          first_accepted = bypass ? FIRST_ACCEPTED - SYNC_STAGES : FIRST_ACCEPTED;
+          first_ring_word = bypass ? FIRST_RING_WORD - SYNC_STAGES : FIRST_RING_WORD;
+        end
+      join
+      model.drop_pending();
+      model.ring_reset_state();
+    endtask
+
     // requests are accepted again and the ring side sees the core out of reset
     task automatic wait_core_ready();
-      while (edge_count < release_edge + 2 + FIRST_ACCEPTED) @(posedge clk);
+      while (edge_count < release_edge + 2 + first_accepted) @(posedge clk);
       while ($realtime - model.reset_change_ns < SETTLE_NS + 10.0) @(posedge clk);
     endtask
 
-    // The scoreboard holds requests to P+2 unaccepted and those from P+3
-    // accepted, so the bench only has to have sent one at P+3.
+    // The scoreboard holds requests before the first accepted edge (P+3, or
+    // P+1 with test_mode at 1) unaccepted and later ones accepted, so the
+    // bench only has to have sent one at that edge.
     task automatic report_accept_window();
-      if (first_accept != FIRST_ACCEPTED) fail("bench scenario: no request in the first cycle after the core reset");
+      if (first_accept != first_accepted) fail("bench scenario: no request in the first cycle after the core reset");
     endtask
 
     // ==========================================================================
@@ -1001,6 +1036,229 @@ module kc_tb;
     endfunction
 
     // ==========================================================================
+    // Filled buckets
+    // ==========================================================================
+
+    // Eight entries on one bucket tuple fill both ways of every bank in
+    // least-loaded order, entry i in bank i % 4 and way i / 4.
+    task automatic fill_tuple(output int tuple [4], output logic [47:0] entries [8],
+                              input logic [47:0] counter [8]);
+      logic [47:0] addr;
+      empty_buckets(tuple);
+      for (int i = 0; i < 8; i++) begin
+        addr = address_in(tuple);
+        reserve(addr);
+        insert(addr, 2'(i), 0, counter[i], ST_OK);
+        if (model.key_addr_reg != kc_model::make_key_addr(i % 4, tuple[i % 4], i / 4, 0))
+          fail("bench scenario: tuple not filled in least-loaded order");
+        entries[i] = addr;
+      end
+    endtask
+
+    // Entries in buckets 0 to 15, 127 and one more of every bank. A full
+    // blocker tuple leaves one bank with free ways for each address.
+    task automatic fill_buckets(output logic [47:0] placed [$], output int blocker [4],
+                                output logic [47:0] blocked [8]);
+      logic [47:0] counter [8];
+      logic [47:0] addr;
+      int          target [4];
+      int          buckets [$];
+      placed.delete();
+      foreach (counter[i]) counter[i] = random48();
+      fill_tuple(blocker, blocked, counter);
+      foreach (blocked[i]) placed.push_back(blocked[i]);
+      for (int b = 0; b < 4; b++) begin
+        buckets.delete();
+        for (int x = 0; x < 16; x++) buckets.push_back(x);
+        buckets.push_back(127);
+        buckets.push_back(16 + random_below(111));
+        foreach (buckets[i]) begin
+          if (buckets[i] == blocker[b]) continue;
+          if (kc_model::state_valid(model.tags[b][buckets[i]][0].state) &&
+              kc_model::state_valid(model.tags[b][buckets[i]][1].state))
+            continue;
+          target = blocker;
+          target[b] = buckets[i];
+          addr = address_in(target);
+          reserve(addr);
+          insert(addr, random_below(4), random_below(2), random48(), ST_OK);
+          if (model.key_addr_reg[10:2] != {2'(b), 7'(buckets[i])})
+            fail("bench scenario: entry not in the chosen bucket");
+          placed.push_back(addr);
+        end
+      end
+    endtask
+
+    // ==========================================================================
+    // Error sweep
+    // ==========================================================================
+
+    // Lookups for the sweep. Each is followed by a miss on another bucket, so
+    // that no macro read can pass for its neighbour's.
+    function automatic void sweep_request(logic [47:0] addr, logic [1:0] key_id, logic [47:0] pn, int intended);
+      directed.push_back(request_slot(addr, key_id, pn, intended));
+      directed.push_back(request_slot(fresh_address(), random_below(4), random48(), DROP_MISS));
+    endfunction
+
+    task automatic sweep_wait();
+      while (directed.size() > 0) @(posedge clk);
+      repeat (LATENCY + 2) @(posedge clk);
+    endtask
+
+    // one bit flipped in the tag word of every entry, every key ID looked up
+    task automatic tag_sweep(input logic [47:0] entries [8], input int position);
+      int slot;
+      foreach (entries[k]) kc_fault_pkg::tag_fault[entries[k]] = 64'd1 << position;
+      @(posedge clk);
+      foreach (entries[k]) begin
+        for (int key = 0; key < 4; key++) begin
+          slot = slot_of(entries[k], key);
+          if (slot >= 0)
+            sweep_request(entries[k], key, slot_counter(entries[k], slot), DROP_REPLAY);
+          else
+            sweep_request(entries[k], key, random48(), DROP_NO_KEY);
+        end
+      end
+      sweep_wait();
+      foreach (entries[k]) kc_fault_pkg::tag_fault.delete(entries[k]);
+    endtask
+
+    // One bit flipped in every counter word of the entries. A frame at the
+    // counter and one above it show a corrected value that is too high or
+    // too low.
+    task automatic counter_sweep(input logic [47:0] entries [8], input int position);
+      logic [47:0] value [8][2];
+      entry_t      entry;
+      foreach (entries[k]) begin
+        for (int s = 0; s < 2; s++) begin
+          value[k][s] = slot_counter(entries[k], s);
+          kc_fault_pkg::counter_fault[value[k][s]] = 64'd1 << position;
+        end
+      end
+      for (int above = 0; above < 2; above++) begin
+        @(posedge clk);
+        foreach (entries[k]) begin
+          entry = entry_of(entries[k]);
+          for (int s = 0; s < 2; s++)
+            sweep_request(entries[k], kc_model::slot_key(entry, s), value[k][s] + above,
+                          above ? DROP_ACCEPT : DROP_REPLAY);
+        end
+        sweep_wait();
+      end
+      foreach (value[k, s]) kc_fault_pkg::counter_fault.delete(value[k][s]);
+    endtask
+
+    // Bit 2 of ERRORS for one counter word: a lookup that finds the other way
+    // of the bucket reads the word and does not report it, one that finds
+    // this way reports it whichever slot it uses.
+    task automatic corrected_counter_report(input logic [47:0] entries [8]);
+      logic [47:0] value;
+      entry_t      entry;
+      int          slot;
+      int          other;
+      for (int k = 0; k < 8; k++) begin
+        other = (k + 4) % 8;
+        slot = random_below(2);
+        value = slot_counter(entries[k], slot);
+        command(CMD_CLEAR_ERRORS);
+        kc_fault_pkg::counter_fault[value] = 64'd1 << random_below(COUNTER_POSITIONS);
+        entry = entry_of(entries[other]);
+        lookup(entries[other], kc_model::slot_key(entry, slot), slot_counter(entries[other], slot), DROP_REPLAY);
+        settle();
+        read_check(REG_ERRORS);
+        entry = entry_of(entries[k]);
+        lookup(entries[k], kc_model::slot_key(entry, 1 - slot), slot_counter(entries[k], 1 - slot), DROP_REPLAY);
+        settle();
+        read_check(REG_ERRORS);
+        kc_fault_pkg::counter_fault.delete(value);
+      end
+    endtask
+
+    // two bits flipped: ECC from every tag word and every counter word
+    task automatic double_errors(input logic [47:0] entries [8]);
+      logic [47:0] value;
+      entry_t      entry;
+      int          first;
+      command(CMD_CLEAR_ERRORS);
+      foreach (entries[k]) begin
+        first = random_below(TAG_POSITIONS - 1);
+        kc_fault_pkg::tag_fault[entries[k]] = (64'd3 << first);
+        lookup(entries[k], random_below(4), random48(), DROP_ECC);
+        kc_fault_pkg::tag_fault.delete(entries[k]);
+      end
+      settle();
+      read_check(REG_ERRORS);
+      command(CMD_CLEAR_ERRORS);
+      foreach (entries[k]) begin
+        entry = entry_of(entries[k]);
+        for (int s = 0; s < 2; s++) begin
+          value = slot_counter(entries[k], s);
+          first = random_below(COUNTER_POSITIONS - 1);
+          kc_fault_pkg::counter_fault[value] = (64'd3 << first);
+          lookup(entries[k], kc_model::slot_key(entry, s), value + 1, DROP_ECC);
+          kc_fault_pkg::counter_fault.delete(value);
+        end
+      end
+      settle();
+      read_check(REG_ERRORS);
+      command(CMD_CLEAR_ERRORS);
+    endtask
+
+    // Entries in both ways of every bank with both slots live. The steps
+    // rekey and promote one slot at a time, the counters of each slot
+    // alternate between a value and its complement, and the bit positions
+    // are shared out between the steps.
+    task automatic error_sweep();
+      int          tuple [4];
+      logic [47:0] entries [8];
+      logic [47:0] pattern [8][2];
+      logic [47:0] counter [8];
+      int          writes [8][2];
+      int          slot;
+      logic [1:0]  key_id;
+      entry_t      entry;
+
+      foreach (pattern[k, s]) begin
+        pattern[k][s] = random48();
+        pattern[k][s][47:46] = 2'b01;
+        writes[k][s] = 0;
+      end
+      foreach (counter[k]) counter[k] = pattern[k][0];
+      fill_tuple(tuple, entries, counter);
+      foreach (entries[k]) writes[k][0] = 1;
+
+      for (int step = 0; step < SWEEP_STEPS; step++) begin
+        // rekey the slot that is not current, then promote it
+        slot = (step % 2 == 1) ? 0 : 1;
+        foreach (entries[k]) begin
+          key_id = 2'(k + SWEEP_KEYS[step][slot]);
+          insert(entries[k], key_id, random_below(2),
+                 writes[k][slot] % 2 ? ~pattern[k][slot] : pattern[k][slot]);
+          writes[k][slot]++;
+          accept_frame(entries[k], key_id);
+          if (k % 4 == 3) drain();
+        end
+        foreach (entries[k]) begin
+          entry = entry_of(entries[k]);
+          if (entry.state != {1'(slot), OTHER_OLD} || entry.key0 != 2'(k + SWEEP_KEYS[step][0]) ||
+              entry.key1 != 2'(k + SWEEP_KEYS[step][1]))
+            fail($sformatf("bench scenario: sweep entry %0d state %b keys %0d %0d", k, entry.state,
+                           entry.key0, entry.key1));
+        end
+
+        for (int p = step; p < TAG_POSITIONS; p += SWEEP_STEPS) tag_sweep(entries, p);
+        for (int p = step; p < COUNTER_POSITIONS; p += SWEEP_STEPS) counter_sweep(entries, p);
+        settle();
+        read_check(REG_ERRORS);
+        if (step == 0) begin
+          corrected_counter_report(entries);
+          double_errors(entries);
+        end
+      end
+      command(CMD_CLEAR_ERRORS);
+    endtask
+
+    // ==========================================================================
     // Test: workload
     // ==========================================================================
 
@@ -1069,6 +1327,10 @@ module kc_tb;
     task automatic test_resets_core();
       logic [47:0] addr;
       logic [47:0] old [$];
+      logic [47:0] placed [$];
+      logic [47:0] blocked [8];
+      logic [47:0] stale [8];
+      int          blocker [4];
       logic [15:0] status;
       int          answer;
 
@@ -1076,6 +1338,16 @@ module kc_tb;
       traffic_rate = 70;
       populate(12);
       old = known;
+
+      // entries in many buckets of every bank, and slot 1 counters that the
+      // reset sweep must clear
+      traffic_rate = 0;
+      fill_buckets(placed, blocker, blocked);
+      foreach (placed[i]) old.push_back(placed[i]);
+      foreach (blocked[k]) begin
+        stale[k] = random48() | 48'h1;
+        insert(blocked[k], 2'(k + 1), 0, stale[k]);
+      end
 
       // an insert held back by full-rate traffic when the reset comes
       traffic_rate = 100;
@@ -1127,6 +1399,23 @@ module kc_tb;
       load_matrices();
       command(CMD_ENABLE);
       foreach (old[i]) lookup(old[i], random_below(4), random48(), DROP_MISS);
+
+      // New entries in the same ways read the cleared slot 1 counters, so a
+      // fault on the old values shows nothing.
+      traffic_rate = 0;
+      foreach (stale[k]) kc_fault_pkg::counter_fault[stale[k]] = 64'd1 << random_below(COUNTER_POSITIONS);
+      for (int k = 0; k < 8; k++) begin
+        addr = address_in(blocker);
+        reserve(addr);
+        insert(addr, 2'(k), 0, 48'd300 + k, ST_OK);
+        if (model.key_addr_reg != kc_model::make_key_addr(k % 4, blocker[k % 4], k / 4, 0))
+          fail("bench scenario: new entry not in the old way");
+        lookup(addr, 2'(k), 48'd300 + k, DROP_REPLAY);
+      end
+      settle();
+      read_check(REG_ERRORS);
+      kc_fault_pkg::counter_fault.delete();
+      traffic_rate = 40;
       populate(6);
       traffic_rate = 80;
       repeat (500) @(posedge clk);
@@ -1196,17 +1485,17 @@ module kc_tb;
       traffic_rate = 80;
       wait_status(1000);
       if (model.status_op != CMD_INSERT || model.status_code != ST_OK) fail("bench scenario: held status");
+      lookup(addr, 2, 48'd501, DROP_ACCEPT);
       locked.delete(addr);
       note_known(addr);
-      lookup(addr, 2, 48'd501, DROP_ACCEPT);
 
       // the refused insert goes through now
       issue(command_word(CMD_INSERT, 0, 0, 0, 0), answer);
       if (answer != WRITE_ACCEPTED) fail("command refused after the held status was read");
       wait_status(1000);
+      lookup(second, 0, 48'd901, DROP_ACCEPT);
       locked.delete(second);
       note_known(second);
-      lookup(second, 0, 48'd901, DROP_ACCEPT);
 
       // ring reset at its shortest after a command was finished and read
       traffic_rate = 90;
@@ -1259,7 +1548,7 @@ module kc_tb;
         pins.ring_rst_n = 1'b1;
         ring_release_edge = ring_edges;
         ring_rx.delete();
-        repeat (FIRST_RING_WORD) @(posedge ring_clk);
+        repeat (first_ring_word) @(posedge ring_clk);
       end
       ring_rx.delete();
     endtask
@@ -1347,7 +1636,34 @@ module kc_tb;
       int          other;
       logic [47:0] addr;
       logic [15:0] status;
+      logic [15:0] data;
+      logic [5:0]  address;
       bit          held;
+
+      // Synchronisers bypassed: requests are taken from P+1 and ring words
+      // from Q, alone and together.
+      traffic_rate = 100;
+      both_resets_switching(1'b1);
+      wait_core_ready();
+      report_accept_window();
+      ring_reset_pulse(RING_RESET_NS, 1'b0);
+      address = random_below(64);
+      data = random16();
+      ring_drive(1'b1, {FRAME_ENUM, address, 8'h3C});
+      ring_drive(1'b1, data);
+      ring_drive(1'b0, random16());
+      repeat (3) @(posedge ring_clk);
+      if (ring_rx.size() != 2 || ring_rx[0] !== {FRAME_ENUM, address + 6'd1, 8'h3C} || ring_rx[1] !== data)
+        fail("with test_mode at 1 the word at Q was not taken as a header");
+      ring_rx.delete();
+      model.enumerate(address);
+      read_check(REG_NODE);
+      core_reset_pulse(core_reset_length(), OUTCOME_CORE_RESET);
+      wait_core_ready();
+      report_accept_window();
+      both_resets_switching(1'b0);
+      wait_core_ready();
+      report_accept_window();
 
       order[0] = 0;
       order[1] = 1;
@@ -1598,6 +1914,8 @@ module kc_tb;
 
     task automatic test_rekey();
       logic [47:0] addr;
+      logic [47:0] old_entry;
+      logic [47:0] new_entry;
       logic [47:0] entries [$];
       logic [1:0]  key_id;
       slot_t       middle [$];
@@ -1690,6 +2008,37 @@ module kc_tb;
       end
       drain();
       foreach (entries[i]) check_keys(entries[i]);
+
+      // Frames on an old slot raise no promotion. At full rate the engine
+      // gets no idle slot, so a request for a new slot behind many such
+      // frames still finds room in the queue.
+      traffic_rate = 60;
+      old_entry = fresh_address();
+      reserve(old_entry);
+      insert(old_entry, 0, 0, 48'd10);
+      insert(old_entry, 1, 0, 48'd20);
+      accept_frame(old_entry, 1);
+      drain();
+      new_entry = fresh_address();
+      reserve(new_entry);
+      insert(new_entry, 2, 0, 48'd30);
+      insert(new_entry, 3, 0, 48'd40);
+      drain();
+      traffic_rate = 100;
+      @(posedge clk);
+      for (int i = 0; i < 3 * PROMOTION_DEPTH; i++)
+        directed.push_back(request_slot(old_entry, 0, 48'd100 + i, DROP_ACCEPT));
+      directed.push_back(request_slot(new_entry, 3, 48'd41, DROP_ACCEPT));
+      while (directed.size() > 0) @(posedge clk);
+      repeat (LATENCY + 2) @(posedge clk);
+      traffic_rate = 60;
+      drain();
+      expect_entry(old_entry, 3'b111, 0, 1);
+      expect_entry(new_entry, 3'b111, 2, 3);
+
+      // the rekey replaces the slot that is not current, which shows the promotion
+      insert(new_entry, 0, 0, 48'd50);
+      expect_entry(new_entry, 3'b110, 0, 3);
       settle();
       read_check(REG_ERRORS);
     endtask
@@ -1710,6 +2059,9 @@ module kc_tb;
       probe_t      found;
       int          answer;
       int          bank;
+      int          blocker [4];
+      logic [47:0] blocked [8];
+      int          row;
 
       start_up();
       traffic_rate = 70;
@@ -1797,6 +2149,23 @@ module kc_tb;
         lookup(kept[i], 2, 48'd81, DROP_ACCEPT);
       end
       repeat (400) @(posedge clk);
+
+      // a row written again with its own value clears every bucket
+      traffic_rate = 0;
+      fill_buckets(placed, blocker, blocked);
+      drain();
+      command(CMD_DISABLE);
+      for (int b = 0; b < 4; b++) begin
+        row = random_below(7);
+        set_args(model.matrix[b][row], {model.args[5], model.args[4], model.args[3]});
+        command(CMD_MATRIX, 0, 0, b, row);
+        if (model.status_code != ST_SWEPT) fail("bench scenario: matrix status");
+      end
+      command(CMD_ENABLE);
+      foreach (placed[i]) lookup(placed[i], random_below(4), random48(), DROP_MISS);
+      traffic_rate = 70;
+      populate(4);
+      repeat (300) @(posedge clk);
       settle();
       read_check(REG_ERRORS);
     endtask
@@ -1919,6 +2288,14 @@ module kc_tb;
       kc_fault_pkg::tag_fault.delete();
       kc_fault_pkg::counter_fault.delete();
       command(CMD_ENABLE);
+      traffic_rate = 70;
+      repeat (300) @(posedge clk);
+      settle();
+      read_check(REG_ERRORS);
+
+      // every bank, way and slot
+      traffic_rate = 0;
+      error_sweep();
       traffic_rate = 70;
       repeat (300) @(posedge clk);
       settle();
