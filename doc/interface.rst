@@ -366,7 +366,9 @@ Bit      Set when
 =======  ==============================================================
 0        a lookup or probe read an uncorrectable tag word
 1        a lookup got ECC because of its counter
-2        a lookup or probe corrected a single-bit error in a word it read
+2        a lookup or probe read a tag word with a single-bit error (any bank
+         and way), or a lookup that found its entry read a counter word of
+         either slot of that entry with a single-bit error
 15:3     zero
 =======  ==============================================================
 
@@ -505,6 +507,13 @@ taken at Q+2 is a header. A CMD write whose data word is taken before Q+5 is
 refused, while the ring side waits for its copies of the core's levels to
 settle. The node is not enumerated until the next ENUM.
 Lookups go on through a ring reset.
+
+With ``test_mode`` at 1 each reset synchroniser passes its port straight
+through, and P and Q are the first ``clk`` and ``ring_clk`` edges after the
+port rises. The first request accepted is then the one sampled at P+1, and
+the ring node takes its first word at Q, as a header. ``test_mode`` is changed
+only while both resets are asserted, and the minimum lengths are those of the
+functional mode.
 
 ======================
 11. Requests That Meet
