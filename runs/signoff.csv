@@ -13,3 +13,17 @@ kc_bank,setup_slack_ns,0.036394
 kc_bank,synth_cells,3948
 kc_bank,timed_endpoints,6132
 kc_bank,wire_length_um,41892.2
+kc_lookup,bench_latency_cycles,12
+kc_lookup,bench_lookups_per_kcycle,1000
+kc_lookup,cell_area_um2,1351.73
+kc_lookup,core_area_um2,2210.88
+kc_lookup,die_area_um2,2350.33
+kc_lookup,excepted_endpoints,0
+kc_lookup,exceptions,2
+kc_lookup,hold_slack_ns,0.003732
+kc_lookup,period_ns,0.8333
+kc_lookup,power_mw,4.54905
+kc_lookup,setup_slack_ns,0.047025
+kc_lookup,synth_cells,5174
+kc_lookup,timed_endpoints,10074
+kc_lookup,wire_length_um,56763.3
