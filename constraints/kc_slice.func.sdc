@@ -122,9 +122,15 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # The resets are asynchronous inputs of their reset synchronisers. They are
 # bounded to one core cycle so that every synchroniser sees an edge in the
-# same cycle, and have no hold relation to any clock.
+# same cycle.
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency $period -from [get_ports {rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
+# In this mode the resets have no hold relation to any clock. The flow keeps
+# those checks all the same: the shift mode bypasses the synchronisers with
+# test mode and times the resets there as ports on their clocks, up to the
+# synchronisers' own set and reset pins, and the flow repairs this mode alone.
+if {[info exists ::env(SIGNOFF_MODE)] || [info exists ::SIGNOFF_MODE]} {
+  set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+}

@@ -32,3 +32,16 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,instances,dens
 2026-12-25,kc_lookup,cts,29.9,0.0,5.8,,,1331.4,8815,0.602,2026-12-25-kc_lookup-final.rst
 2026-12-25,kc_lookup,route,41.3,0.0,10.9,0,0,1387.8,9550,0.628,2026-12-25-kc_lookup-final.rst
 2026-12-25,kc_lookup,final,41.3,0.0,10.9,0,0,1387.8,9550,0.628,2026-12-25-kc_lookup-final.rst
+2026-12-25,kc_slice,synth,,,,,,734.1,4732,,2026-12-25-kc_slice-route.rst
+2026-12-25,kc_slice,place,64.2,0.0,-21.2,,,1210.5,10339,0.097,2026-12-25-kc_slice-route.rst
+2026-12-25,kc_slice,cts,37.3,0.0,15.0,,,1266.9,10900,0.101,2026-12-25-kc_slice-route.rst
+2026-12-25,kc_slice,route,,,,450,,,,,2026-12-25-kc_slice-route.rst
+2026-12-25,kc_slice,route,52.9,0.0,13.4,0,0,1320.2,11788,0.105,2026-12-25-kc_slice-route.rst
+2026-12-25,kc_slice,final,52.9,0.0,13.4,0,0,1320.2,11788,0.105,2026-12-25-kc_slice-route.rst
+2026-12-25,kc_slice,signoff,0.9,,-63.8,,0,1243.9,8950,,2026-12-25-kc_slice-signoff.rst
+2026-12-25,kc_slice,signoff,46.6,,12.5,,0,1228.2,8630,,2026-12-25-kc_slice-signoff.rst
+2026-12-25,kc_slice,synth,,,,,,735.0,4773,,2026-12-25-kc_slice-route.rst
+2026-12-25,kc_slice,place,93.3,0.0,-21.0,,,1220.1,10454,0.097,2026-12-25-kc_slice-route.rst
+2026-12-25,kc_slice,cts,34.6,0.0,15.0,,,1277.8,11030,0.102,2026-12-25-kc_slice-route.rst
+2026-12-25,kc_slice,route,37.7,0.0,13.0,0,0,1371.2,12409,0.110,2026-12-25-kc_slice-route.rst
+2026-12-25,kc_slice,final,37.7,0.0,13.0,0,0,1371.2,12409,0.110,2026-12-25-kc_slice-route.rst

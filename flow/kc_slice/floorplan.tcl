@@ -116,6 +116,24 @@ foreach inst [$block getInsts] {
 }
 
 # ===========================================================================
+# Placement areas
+# ===========================================================================
+
+# The bank results and write-back cross the channels beside the lookup
+# straight on M4, about 800 wires, so global placement puts no top cells
+# there. The blockages are soft, because the taps of the channel rows stand
+# in them and repair may still need a buffer there. The stretch that faces
+# the middle channel stays open for its registers.
+set lookup_x [expr {$strip + $bank_width + $west_gap}]
+foreach {x0 x1} [list [expr {$strip + $bank_width}] $lookup_x \
+                      [expr {$lookup_x + $lookup_width}] $east_x] {
+  foreach {y0 y1} [list $strip [expr {$strip + $bank_height}] $north_y [expr {$north_y + $bank_height}]] {
+    set crossing [odb::dbBlockage_create $block [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]]
+    $crossing setSoft
+  }
+}
+
+# ===========================================================================
 # Tracks
 # ===========================================================================
 
@@ -208,9 +226,36 @@ pdngen
 # Pins
 # ===========================================================================
 
+# Each port keeps to its edge, but not in one closed group: the via stacks
+# under every M7 strap leave no run of free M5 slots long enough for the 56
+# scan ports or the 38 south ports side by side.
 dict for {edge patterns} $::level_pins {
-  pin_group $edge $patterns
+  set names {}
+  foreach pattern $patterns {
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {[string match $pattern $name] && $name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  set_io_pin_constraint -region $edge:* -pin_names $names
 }
+
+# The lookup interface keeps to the middle of the west edge, beside the
+# port registers and the middle channel that carries the request east.
+set lookup_pins {}
+foreach pattern $::level_lookup_pins {
+  foreach name [lsort -dictionary [lmap bterm [$block getBTerms] {set bterm [$bterm getName]}]] {
+    if {[string match $pattern $name] && $name ni $lookup_pins} {
+      lappend lookup_pins $name
+    }
+  }
+}
+set span [expr {$::level_lookup_pin_span / 2}]
+set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {$die_height / 2 - $span}] [expr {$die_height / 2 + $span}]] \
+  -pin_names $lookup_pins
+set_io_pin_constraint -group -order -pin_names $lookup_pins
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks -corner_avoidance 2.0
 
 # ===========================================================================
@@ -245,4 +290,27 @@ foreach inst [$block getInsts] {
   incr kept
 }
 puts "floorplan: $kept synchroniser flip-flops kept off the chains"
+
+# ===========================================================================
+# Port register fence
+# ===========================================================================
+
+# The lookup port registers stand in the west column beside their pins, so
+# that the port paths keep to the 268 ps that the decrypt pipeline leaves.
+# The fence follows the scan swap, which makes the flip-flops anew.
+set column [odb::dbRegion_create $block west_column]
+odb::dbBox_create $column 0 0 [to_dbu $strip] [to_dbu $die_height]
+$column setRegionType INCLUSIVE
+set fenced 0
+foreach inst [$block getInsts] {
+  foreach pattern $::level_west_column {
+    if {[string match $pattern [$inst getName]]} {
+      $column addInst $inst
+      incr fenced
+      break
+    }
+  }
+}
+puts "floorplan: $fenced port registers fenced into the west column"
+
 global_connect

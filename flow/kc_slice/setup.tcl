@@ -18,6 +18,9 @@ set ::level_channel_min     6.0
 set ::level_tap_distance    25
 set ::level_block_halo      {0.54 0.54}
 
+# lookup port registers (edges 1 and 12), placed in the west column
+set ::level_west_column     {u_iface.in_* u_iface.out_* u_iface.ready_q*}
+
 # partitions: instance, master, orientation, place in the plan's drawing
 set ::level_partitions {
   u_bank0  {kc_bank   R0   north_west}
@@ -33,23 +36,41 @@ set ::level_max_layer       M7
 set ::level_min_clock_layer M4
 set ::level_pin_layers      {top M5 bottom M5 left M4 right M4}
 
-# ports by edge, in order along the edge
+# ports by edge
+# The lookup interface takes the middle 48 um of the west edge.
+set ::level_lookup_pins {
+  lkp_req_valid lkp_req_key_id* lkp_req_group lkp_req_addr* lkp_req_pn* lkp_req_tag*
+  lkp_ready lkp_rsp_valid lkp_rsp_hit lkp_rsp_drop* lkp_rsp_key_addr* lkp_rsp_tag*
+}
+set ::level_lookup_pin_span 48.0
 set ::level_pins {
-  left   {lkp_req_valid lkp_req_key_id* lkp_req_group lkp_req_addr* lkp_req_pn* lkp_req_tag*
-          lkp_ready lkp_rsp_valid lkp_rsp_hit lkp_rsp_drop* lkp_rsp_key_addr* lkp_rsp_tag*}
   bottom {clk rst_n ring_clk ring_rst_n ring_in_valid ring_in_data* ring_out_valid ring_out_data*}
   top    {scan_en test_mode scan_in* scan_out*}
 }
 
-# power grid
-# M7 straps cross the partitions and land on their M6 pins. M8 and M9
-# carry power alone, and the source points stand under bump pads 16 um
-# wide, every 50 um on each rail, with VDD and VSS bumps alternating.
-set ::level_m7_strap        {0.544 10.8}
+# power grid: strap width and pitch of each net, um
+# M7 straps cross the partitions and land on their M6 pins. The channel
+# cells hang on thin M1 and M2 rails, so each net has an M7 strap every
+# 5.4 um, and no cell is more than 2.7 um of rail away from one. M8 and M9
+# carry power alone, fine enough that every 16 um bump pad above covers two
+# M9 straps of its own net.
+set ::level_m7_strap        {0.544 5.4}
 set ::level_m8_strap        {1.6 8.0}
 set ::level_m9_strap        {1.6 8.0}
+
+# Bumps stand for the chip's supply: pads 16 um wide, every 50 um on each
+# rail in both directions, VDD and VSS columns 25 um apart. Each entry gives
+# the centre of the first pad of a net. The sign-off configuration lists the
+# same pads as points on their M9 straps.
 set ::level_bump_pitch      50.0
-set ::level_bump_width      16.0
+set ::level_bump_pad        16.0
+set ::level_bumps           {VDD {25.0 16.15} VSS {50.0 16.15}}
+
+# Power of each partition copy for the top's own drop estimate, W, as the
+# sign-off configuration gives it: a bank's six macros at 2 mW a single-port
+# and 3 mW a 1R1W macro with 2.6 mW of cells, and the lookup/replay
+# partition's own measured power.
+set ::level_block_power     {kc_bank 0.0186 kc_lookup 0.0046}
 
 # scan: the top's chains follow the sixteen bank and six lookup chains
 set ::level_scan_enable     scan_en
@@ -60,10 +81,3 @@ set ::level_scan_skip       {*u_sync_*}
 
 # placement
 set ::level_place_density   0.60
-
-# The lookup ties the spare bits 63 to 55 of the counter word that the
-# banks write. Its timing view therefore has no arcs on those 36 outputs, and
-# the timer warns about them and about the ties into the banks' views. The
-# constraints hold those bits at 0.
-suppress_message STA 9716
-suppress_message STA 3793
