@@ -946,3 +946,19 @@ spare result codes 6 and 7 through as drop reasons. ECO 2 adds a sticky
 multiple-hit flag and its mask in the top, read over the ring at the spare
 address 0x0C. The four bank results are therefore visible in the top at
 cycle 7, and the ring read path has a spare input that reads zero.
+
+ECO 1 needs the request's group bit beside the slot flags in cycle 5 of the
+bank. The bank does not carry it through its pipeline today, because an
+unread register would be removed by synthesis, so the change adds three
+pipeline flip-flops for the group bit and two for the result, beside about
+30 gates. That is about 0.1% of the bank's placed instances, within the 1%
+that a late change may add.
+
+==============
+13. RTL Freeze
+==============
+
+The RTL was frozen at commit d6dcf3d, after the first whole sign-off runs of
+every level and the protocol models' changes to the ring handshake. A later
+change to ``rtl/`` needs a reason from a report, a review or a failing test,
+and the late changes are patches in ``eco/`` that the build applies to a copy.
