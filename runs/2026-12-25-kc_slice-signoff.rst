@@ -5,13 +5,16 @@
 Top level, first whole sign-off runs
 ====================================
 
-The routed top (see the record of its routing) was signed off whole three
+The routed top (see the record of its routing) was signed off whole four
 times, on 8 threads, with the key bank and the lookup/replay partition as
 hardened blocks by their final abstracts, Liberty views and GDS. The first run
 showed four faults of the flow and the configuration, which were mended at
-their cause. The second run, on a rebuilt layout, failed only where the
-partitions' own runs and the sign-off simulation of netlists stand in the
-way. The third found the lookup/replay RTL ahead of its views.
+their cause. The second, on a rebuilt layout, failed only where the
+partitions' own runs and the gate-level simulation stood in the way. The
+third met the lookup/replay RTL ahead of its views. The fourth, on a top
+built again once both partitions had passed their own runs, ended SIGNOFF
+OPEN, with gate-level simulation as the only open check, and recorded the
+top's figures.
 
 1. First run
 ------------
@@ -49,93 +52,94 @@ fixes are listed in the following table.
 
 The partitions' power follows the specified basis for the drop: a bank's six
 macros at 2 mW a single-port and 3 mW a 1R1W macro with its own 2.6 mW of
-cells, and the lookup/replay partition's own 4.6 mW, 79.6 mW in all. Setup
+cells, and the lookup/replay partition's own 4.6 mW, 79.0 mW in all. Setup
 passed by 0.9 ps, on ``lkp_req_pn[34]`` to its input register behind five
 hold buffers.
 
-2. Second run
--------------
+2. Second and fourth runs
+-------------------------
 
-The second run, on the rebuilt layout, also ended SIGNOFF FAIL, with 26
-checks passed and gatesim, mutants, levels and record failing. The figures of
-both runs are given in the following table.
+The second run, on the rebuilt layout, ended SIGNOFF FAIL, with 26 checks
+passed and gatesim, mutants, levels and record failing. The fourth ran on the
+top built again from the RTL of 21:27 and the partitions' signed-off views,
+and ended SIGNOFF OPEN. The figures of the three complete runs are given in
+the following table.
 
-============================  ==========  ==========
-Figure                        First run   Second run
-============================  ==========  ==========
-setup slack, worst (ps)       +0.9        +46.6
-hold slack, worst (ps)        -63.8       +12.5
-IR drop VDD / VSS (%)         1.40 / --   1.75 / 1.65
-power (mW)                    5.0         84.6
-clock latency (ps)            307         322
-clock skew / port skew (ps)   26 / 11     16 / 8
-clock slew (ps)               41.0        33.3
-cell area (um2)               1,243.9     1,228.2
-placed cells                  8,950       8,630
-router violations, DRC        0, pass     0, pass
-failing checks                9           4
-============================  ==========  ==========
+============================  ==========  ===========  ===========
+Figure                        First run   Second run   Fourth run
+============================  ==========  ===========  ===========
+setup slack, worst (ps)       +0.9        +46.6        +38.2
+hold slack, worst (ps)        -63.8       +12.5        +13.7
+IR drop VDD / VSS (%)         1.40 / --   1.75 / 1.65  1.75 / 1.65
+power (mW)                    5.0         84.6         84.1
+clock latency (ps)            307         322          318
+clock skew / port skew (ps)   26 / 11     16 / 8       37 / 17
+clock slew (ps)               41.0        33.3         32.1
+cell area (um2)               1,243.9     1,228.2      1,279.3
+placed cells                  8,950       8,630        9,251
+router violations, DRC        0, pass     0, pass      0, pass
+checks failing or open        9           4            1
+============================  ==========  ===========  ===========
 
-The excerpt below is from the second run's report.
+The excerpt below is from the fourth run's report.
 
 ::
 
-    PASS  slack        45 of 45 items passed, 121 s
-    PASS  ir           2 of 2 items passed, 571 s
-            note: static, with ideal supplies: VDD at the 90 points of power.sources; VSS at the 108 points of power.sources
-    FAIL  gatesim      14 of 20 items passed, 299 s
-            fail synth/test=ring: fails from seed1, seed2, seed3, ones: BENCH FAIL ENUM 3f19 c33b came back as 3e19 c33b
-    PASS  drc          3 of 3 items passed, 1030 s
+    PASS  slack        45 of 45 items passed, 95 s
+    PASS  clocks       16 of 16 items passed, 253 s
+    OPEN  gatesim      12 of 20 items passed, 259 s
+            fail final/test=ring: fails from seed1, seed2, seed3, ones: BENCH FAIL ENUM 3f19 c33b came back as 3c19 c33b
+    PASS  ir           2 of 2 items passed, 428 s
+    PASS  drc          3 of 3 items passed, 856 s
             note: the deck ran on 76 of the die's 378 windows; --seed draws others
-    FAIL  levels       0 of 2 items passed, 0 s
-            fail kc_bank: no run of its own has judged this GDS; see 'signoff help levels'
-    ERROR record       0 of 1 items passed, 0 s
-    SIGNOFF FAIL kc_slice (not signed off): 26 passed; failed: mutants, gatesim, levels, record
+    PASS  levels       2 of 2 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN kc_slice (not signed off): 28 passed; open: gatesim; not applicable: frozen, antenna, rebuilt, faults, record
 
 The drop is worst at u_bank3 (212.4, 37.2) on VDD, 12.3 mV, and at u_bank0
-on VSS, 11.6 mV, so the partitions' current through M7 to their M6 pins now
-sets it.
+on VSS, 11.6 mV, so the partitions' current through M7 to their M6 pins sets
+it. The worst setup path runs from the lookup/replay partition's probe result
+to the install engine, and the worst hold path from a lookup port to its
+input register.
 
 3. Gate-level simulation
 ------------------------
 
 Sign-off's simulation of the synthesized and of the final netlist fails the
-tests ring, resets_min and resets_transfer from every start: the ENUM header
-3f19 comes back as 3e19, where the node should answer 0019. The layout plays
-no part, since the synthesized netlist fails alike. The RTL passes these tests
-from three random starts, and the rtl and equiv proofs pass. Evaluated on the
-register values of sign-off's own failing simulation, the next-state functions
-of sign-off's flattened netlist give 0019. Both netlists, with the kit's cell
-models, pass all three tests in the simulator in four states, and the final
-netlist passes test ring from a random start too. The fault is therefore
-taken to lie in sign-off's simulation of its flattened netlist, and the three
-tests stand in signoff/pending as such.
+tests ring, resets_min, resets_transfer and resets_ring from every start,
+while the RTL passes them. In test ring the ENUM header 3f19 comes back as
+3c19, where the node should answer 0019. The layout plays no part, since the
+synthesized netlist fails alike, and the rtl and equiv proofs pass. The
+netlist's own next-state functions, evaluated on the register values of the
+failing simulation, give 0019. Both netlists, with the kit's cell models, pass
+all four tests in Poppy, in four states and from a random start.
+
+A probe of the failing simulation found the cause. At 178 ns the gate
+``_08169_``, the NAND of ``ring_in_data[10:8]``, still reads 1 while all three
+of its inputs read 1, so the increment loses its carry. The bench writes the
+ports from its class through a virtual interface, and the simulator does not
+evaluate the gates behind those ports again, whereas the RTL samples the
+ports in its registers. The four tests stand in signoff/pending with this
+cause, for the bench to drive its ports from module-level variables.
 
 4. Third run
 ------------
 
-The third run met RTL that had changed again in the working tree: the
+The third run met RTL that had changed again in the working tree. The
 lookup/replay partition had lost its ``req_group`` input, which its abstract
-and Liberty views still have. macros failed ``model/kc_lookup``, and power, ir
-and gatesim could not build their benches. The top cannot be rebuilt until
-the partition's views follow its RTL, because its floorplan stops on the
-unconnected pin.
+and Liberty views still had, so macros failed ``model/kc_lookup``, and power,
+ir and gatesim could not build their benches. The top's own floorplan stopped
+on the unconnected pin as well. The partition's views were written again from
+its new layout at 21:28, and the top was built again from synthesis for the
+fourth run.
 
 5. Open items
 -------------
 
-The following rows stand in signoff/pending for the top.
-
-=================================  ============================================
-Row                                Cause
-=================================  ============================================
-gatesim, three tests               sign-off's simulation of its flattened
-                                   netlist (section 3)
-levels, kc_bank and kc_lookup      no passing run of the partitions' own on
-                                   their present GDS
-record                             no recorded figures until the partitions
-                                   pass
-=================================  ============================================
+The fourth run leaves the gate-level runs of the four tests in section 3
+open, one row each in signoff/pending. The rows for levels and record, which
+the second run needed, were taken out once both partitions passed their own
+runs and the top's figures were recorded.
 
 6. Not run
 ----------

@@ -45,3 +45,4 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,instances,dens
 2026-12-25,kc_slice,cts,34.6,0.0,15.0,,,1277.8,11030,0.102,2026-12-25-kc_slice-route.rst
 2026-12-25,kc_slice,route,37.7,0.0,13.0,0,0,1371.2,12409,0.110,2026-12-25-kc_slice-route.rst
 2026-12-25,kc_slice,final,37.7,0.0,13.0,0,0,1371.2,12409,0.110,2026-12-25-kc_slice-route.rst
+2026-12-25,kc_slice,signoff,38.2,,13.7,,0,1279.3,9251,,2026-12-25-kc_slice-signoff.rst

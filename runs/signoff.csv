@@ -27,3 +27,18 @@ kc_lookup,setup_slack_ns,0.047025
 kc_lookup,synth_cells,5174
 kc_lookup,timed_endpoints,10074
 kc_lookup,wire_length_um,56763.3
+kc_slice,bench_latency_cycles,12
+kc_slice,bench_lookups_per_kcycle,1000
+kc_slice,cell_area_um2,1279.29
+kc_slice,core_area_um2,34978
+kc_slice,die_area_um2,34978
+kc_slice,excepted_endpoints,592
+kc_slice,exceptions,14
+kc_slice,hold_slack_ns,0.013656
+kc_slice,max_delays_ns,0.8333
+kc_slice,period_ns,0.8333
+kc_slice,power_mw,84.1329
+kc_slice,setup_slack_ns,0.038211
+kc_slice,synth_cells,4768
+kc_slice,timed_endpoints,8878
+kc_slice,wire_length_um,130298
