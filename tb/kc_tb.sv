@@ -3,10 +3,11 @@
 // ---------------------------------------------------------------------------
 `timescale 1ns/1ps
 
-// ports of the slice as the bench drives and reads them
+// bench image of the slice's inputs, and its outputs
 interface kc_tb_pins;
   logic        rst_n         = 1'b1;
   logic        ring_rst_n    = 1'b1;
+  logic        test_mode     = 1'b0;
 
   logic        lkp_req_valid  = 1'b0;
   logic [47:0] lkp_req_addr   = '0;
@@ -78,34 +79,50 @@ module kc_tb;
   // Design under test
   // ==========================================================================
 
-  logic                   clk       = 1'b0;
-  logic                   ring_clk  = 1'b0;
-  logic                   scan_en   = 1'b0;
-  logic                   test_mode = 1'b0;
-  logic [SCAN_CHAINS-1:0] scan_in   = '0;
+  logic                   clk            = 1'b0;
+  logic                   ring_clk       = 1'b0;
+  logic                   rst_n          = 1'b1;
+  logic                   ring_rst_n     = 1'b1;
+  logic                   lkp_req_valid  = 1'b0;
+  logic [47:0]            lkp_req_addr   = '0;
+  logic [1:0]             lkp_req_key_id = '0;
+  logic [47:0]            lkp_req_pn     = '0;
+  logic                   lkp_req_group  = 1'b0;
+  logic [15:0]            lkp_req_tag    = '0;
+  logic                   ring_in_valid  = 1'b0;
+  logic [15:0]            ring_in_data   = '0;
+  logic                   scan_en        = 1'b0;
+  logic                   test_mode      = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in        = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
+
+  // raised by the bench after it changes its image of an input
+  event core_reset_change;
+  event ring_reset_change;
+  event mode_change;
+  event ring_word_change;
 
   kc_tb_pins pins ();
 
   kc_slice dut (
     .clk              (clk),
     .ring_clk         (ring_clk),
-    .rst_n            (pins.rst_n),
-    .ring_rst_n       (pins.ring_rst_n),
-    .lkp_req_valid    (pins.lkp_req_valid),
-    .lkp_req_addr     (pins.lkp_req_addr),
-    .lkp_req_key_id   (pins.lkp_req_key_id),
-    .lkp_req_pn       (pins.lkp_req_pn),
-    .lkp_req_group    (pins.lkp_req_group),
-    .lkp_req_tag      (pins.lkp_req_tag),
+    .rst_n            (rst_n),
+    .ring_rst_n       (ring_rst_n),
+    .lkp_req_valid    (lkp_req_valid),
+    .lkp_req_addr     (lkp_req_addr),
+    .lkp_req_key_id   (lkp_req_key_id),
+    .lkp_req_pn       (lkp_req_pn),
+    .lkp_req_group    (lkp_req_group),
+    .lkp_req_tag      (lkp_req_tag),
     .lkp_rsp_valid    (pins.lkp_rsp_valid),
     .lkp_rsp_hit      (pins.lkp_rsp_hit),
     .lkp_rsp_drop     (pins.lkp_rsp_drop),
     .lkp_rsp_key_addr (pins.lkp_rsp_key_addr),
     .lkp_rsp_tag      (pins.lkp_rsp_tag),
     .lkp_ready        (pins.lkp_ready),
-    .ring_in_valid    (pins.ring_in_valid),
-    .ring_in_data     (pins.ring_in_data),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_data     (ring_in_data),
     .ring_out_valid   (pins.ring_out_valid),
     .ring_out_data    (pins.ring_out_data),
     .scan_en          (scan_en),
@@ -537,6 +554,7 @@ module kc_tb;
       @(negedge ring_clk);
       pins.ring_in_valid = valid;
       pins.ring_in_data = data;
+      -> ring_word_change;
     endtask
 
     task automatic ring_idle(input int cycles);
@@ -888,12 +906,22 @@ module kc_tb;
       return (CORE_RESET_CYCLES * period_ns > CORE_RESET_NS) ? CORE_RESET_CYCLES * period_ns : CORE_RESET_NS;
     endfunction
 
+    function automatic void set_core_reset(input logic level);
+      pins.rst_n = level;
+      -> core_reset_change;
+    endfunction
+
+    function automatic void set_ring_reset(input logic level);
+      pins.ring_rst_n = level;
+      -> ring_reset_change;
+    endfunction
+
     task automatic core_reset_pulse(input real length_ns, input int outcome);
       real start;
       @(posedge clk);
       wait_until(off_edges($realtime + clock_offset(0.1, 0.8)));
       start = $realtime;
-      pins.rst_n = 1'b0;
+      set_core_reset(1'b0);
       fall_edge = edge_count;
       foreach (expected[i]) expected[i].may_be_lost = 1;
       model.core_reset_begin(outcome, $realtime);
@@ -901,7 +929,7 @@ module kc_tb;
       locked.delete();
       known.delete();
       wait_until(off_edges(start + length_ns + 0.002));
-      pins.rst_n = 1'b1;
+      set_core_reset(1'b1);
       release_edge = edge_count;
       first_accept = -1;
       model.core_reset_end($realtime);
@@ -913,10 +941,10 @@ module kc_tb;
       @(posedge ring_clk);
       wait_until(off_edges($realtime + 0.2 + 1.2 * random_below(1000) / 1000.0));
       start = $realtime;
-      pins.ring_rst_n = 1'b0;
+      set_ring_reset(1'b0);
       model.ring_reset();
       wait_until(off_edges(start + length_ns + 0.002));
-      pins.ring_rst_n = 1'b1;
+      set_ring_reset(1'b1);
       ring_release_edge = ring_edges;
       ring_rx.delete();
       if (hold_off) repeat (first_ring_word) @(posedge ring_clk);
@@ -946,7 +974,8 @@ module kc_tb;
         end
         begin
           while (pins.rst_n !== 1'b0 || pins.ring_rst_n !== 1'b0) #0.05;
-          test_mode = bypass;
+          pins.test_mode = bypass;
+          -> mode_change;
           first_accepted = bypass ? FIRST_ACCEPTED - SYNC_STAGES : FIRST_ACCEPTED;
           first_ring_word = bypass ? FIRST_RING_WORD - SYNC_STAGES : FIRST_RING_WORD;
         end
@@ -1528,24 +1557,24 @@ module kc_tb;
       join
       if (core) begin
         void'(model.cmd_write(word));
-        pins.rst_n = 1'b0;
+        set_core_reset(1'b0);
         fall_edge = edge_count;
         foreach (expected[i]) expected[i].may_be_lost = 1;
         model.core_reset_begin(OUTCOME_CORE_RESET, $realtime);
         locked.delete();
         known.delete();
         wait_until(off_edges(fall_time + core_reset_length() + 0.002));
-        pins.rst_n = 1'b1;
+        set_core_reset(1'b1);
         release_edge = edge_count;
         first_accept = -1;
         model.core_reset_end($realtime);
       end
       else begin
-        pins.ring_rst_n = 1'b0;
+        set_ring_reset(1'b0);
         if (written) void'(model.cmd_write(word));
         model.ring_reset();
         wait_until(off_edges(fall_time + RING_RESET_NS + 0.002));
-        pins.ring_rst_n = 1'b1;
+        set_ring_reset(1'b1);
         ring_release_edge = ring_edges;
         ring_rx.delete();
         repeat (first_ring_word) @(posedge ring_clk);
@@ -2536,9 +2565,30 @@ module kc_tb;
   kc_bench bench = new(pins);
 
   always @(posedge clk) bench.clock_rise();
-  always @(negedge clk) bench.clock_fall();
+  always @(negedge clk) begin
+    bench.clock_fall();
+    lkp_req_valid  = pins.lkp_req_valid;
+    lkp_req_addr   = pins.lkp_req_addr;
+    lkp_req_key_id = pins.lkp_req_key_id;
+    lkp_req_pn     = pins.lkp_req_pn;
+    lkp_req_group  = pins.lkp_req_group;
+    lkp_req_tag    = pins.lkp_req_tag;
+  end
   always @(posedge ring_clk) bench.ring_rise();
   always @(negedge ring_clk) bench.ring_fall();
+
+  // input ports
+  // The bench writes only its image of the inputs, and these processes copy
+  // it to the ports in the same time step. Verilator does not reevaluate
+  // netlist gates behind a port written through a virtual interface.
+  always @(core_reset_change) rst_n = pins.rst_n;
+  always @(ring_reset_change) ring_rst_n = pins.ring_rst_n;
+  always @(mode_change) test_mode = pins.test_mode;
+
+  always @(ring_word_change) begin
+    ring_in_valid = pins.ring_in_valid;
+    ring_in_data  = pins.ring_in_data;
+  end
 
   initial bench.run();
 
