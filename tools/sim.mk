@@ -7,4 +7,4 @@
 # $(1) file list, $(2) top module
 SIM_THREADS := 4
 SIM_RTL      = $(SIM) sim --threads $(SIM_THREADS) --top $(2) -f $(1)
-SIM_NETLIST  = $(SIM) sim -nospecify --threads $(SIM_THREADS) --top $(2) -f $(1)
+SIM_NETLIST  = $(SIM) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top $(2) -f $(1)
