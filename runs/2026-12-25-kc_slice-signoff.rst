@@ -112,15 +112,16 @@ while the RTL passes them. In test ring the ENUM header 3f19 comes back as
 synthesized netlist fails alike, and the rtl and equiv proofs pass. The
 netlist's own next-state functions, evaluated on the register values of the
 failing simulation, give 0019. Both netlists, with the kit's cell models, pass
-all four tests in Poppy, in four states and from a random start.
+all four tests in the four-state simulator from a random start.
 
 A probe of the failing simulation found the cause. At 178 ns the gate
 ``_08169_``, the NAND of ``ring_in_data[10:8]``, still reads 1 while all three
 of its inputs read 1, so the increment loses its carry. The bench writes the
 ports from its class through a virtual interface, and the simulator does not
 evaluate the gates behind those ports again, whereas the RTL samples the
-ports in its registers. The four tests stand in signoff/pending with this
-cause, for the bench to drive its ports from module-level variables.
+ports in its registers. The bench now drives every DUT input from
+module-level code at the same edges, and gate simulation then passed all runs
+on both netlists from all four starts (run with ``--only bench,gatesim``).
 
 4. Third run
 ------------
