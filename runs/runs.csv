@@ -46,3 +46,6 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,instances,dens
 2026-12-25,kc_slice,route,37.7,0.0,13.0,0,0,1371.2,12409,0.110,2026-12-25-kc_slice-route.rst
 2026-12-25,kc_slice,final,37.7,0.0,13.0,0,0,1371.2,12409,0.110,2026-12-25-kc_slice-route.rst
 2026-12-25,kc_slice,signoff,38.2,,13.7,,0,1279.3,9251,,2026-12-25-kc_slice-signoff.rst
+2026-12-25,kc_bank,signoff,36.4,0.0,13.8,0,0,909.4,5487,,2026-12-25-signoff-all-levels.rst
+2026-12-25,kc_lookup,signoff,47.0,0.0,3.7,0,0,1351.7,8757,,2026-12-25-signoff-all-levels.rst
+2026-12-25,kc_slice,signoff,38.2,0.0,13.7,0,0,1279.3,9251,,2026-12-25-signoff-all-levels.rst
