@@ -9,57 +9,7 @@ set reports $::env(BUILD_DIR)/reports
 # Fill
 # ===========================================================================
 
-# Plain fillers only, as in the partitions, each gap in its neighbours'
-# flavour.
-set fillers {}
-foreach flavour $::env(VT) {
-  set tag [dict get {LVT L RVT R SLVT SL} $flavour]
-  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-# Every site of every row must hold a cell. The top's rows stop at the
-# partitions' halos, so several pieces share one height and each piece is
-# checked on its own.
-set pieces {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  dict lappend pieces [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set spans {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  foreach y [dict keys $pieces] {
-    if {$y >= [$box yMin] && $y < [$box yMax]} {
-      dict lappend spans $y [list [$box xMin] [$box xMax]]
-    }
-  }
-}
-set empty 0
-dict for {y row} $pieces {
-  set covered [expr {[dict exists $spans $y] ? [lsort -integer -index 0 [dict get $spans $y]] : {}}]
-  foreach piece $row {
-    lassign $piece x0 x1
-    set at $x0
-    foreach span $covered {
-      lassign $span start end
-      if {$end <= $at || $start >= $x1} continue
-      if {$start > $at} {
-        incr empty [expr {$start - $at}]
-      }
-      set at [expr {max($at, $end)}]
-    }
-    if {$x1 > $at} {
-      incr empty [expr {$x1 - $at}]
-    }
-  }
-}
-if {$empty} {
-  error [format "final: %.3f um of rows are left unfilled" [microns $empty]]
-}
-puts "final: [llength [$block getRows]] row pieces filled"
+fill_rows
 
 # ===========================================================================
 # Routing
