@@ -28,3 +28,8 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.025]
+
+# outline at 46% placement density beside the macros, in the 2:1 top
+[[goal]]
+figure = "die_area_um2"
+max    = 3850

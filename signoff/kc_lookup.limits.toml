@@ -25,3 +25,8 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.025]
+
+# outline at 50% placement density, in the 2:1 top
+[[goal]]
+figure = "die_area_um2"
+max    = 2320

@@ -71,3 +71,8 @@ min    = 1000
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 14
+
+# 2:1 outline from the partitions at their densities and 12 um channels
+[[goal]]
+figure = "die_area_um2"
+max    = 29100
