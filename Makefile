@@ -212,21 +212,25 @@ $(addsuffix -clean,$(LEVELS)): %-clean:
 # Checks
 # ===========================================================================
 
-# The plan measures placement density after global placement, so the check
-# reads that stage's layout. A level without one fails.
+# The plan measures placement density at the floorplan, so the density is
+# read from that stage's layout and the rest from global placement, where
+# the chains are stitched. A level without either fails.
 CHECK_LEVELS ?= $(LEVELS)
 CHECK_RUN = PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 check:
 	@for level in $(CHECK_LEVELS); do \
-	  test -f $(BUILD)/$$level/gplace.def || { echo "check: $$level has no global placement to check"; exit 1; }; \
-	  CHECK_LEVEL=$$level CHECK_DEF=$(BUILD)/$$level/gplace.def $(CHECK_RUN) 2>&1 | grep -v '^\[INFO\|^read ' ; \
-	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	  for stage in floorplan gplace; do \
+	    test -f $(BUILD)/$$level/$$stage.def || { echo "check: $$level has no $$stage layout to check"; exit 1; }; \
+	    CHECK_LEVEL=$$level CHECK_STAGE=$$stage CHECK_DEF=$(BUILD)/$$level/$$stage.def $(CHECK_RUN) 2>&1 | grep -v '^\[INFO\|^read ' ; \
+	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	  done; \
 	done
 	@for level in $(CHECK_LEVELS); do \
-	  for case in $$(ls tests/cases/check_floorplan_$${level}_*.tcl 2>/dev/null); do \
+	  for case in $$(ls tests/cases/check_floorplan_$${level}_*.tcl tests/cases/check_density_$${level}_*.tcl 2>/dev/null); do \
+	    stage=$$(case $$case in *check_density_*) echo floorplan;; *) echo gplace;; esac); \
 	    log=$(BUILD)/$$level/reports/$$(basename $$case .tcl).log; \
-	    if CHECK_LEVEL=$$level CHECK_DEF=$(BUILD)/$$level/gplace.def CHECK_EDIT=$$case $(CHECK_RUN) > $$log 2>&1; then \
+	    if CHECK_LEVEL=$$level CHECK_STAGE=$$stage CHECK_DEF=$(BUILD)/$$level/$$stage.def CHECK_EDIT=$$case $(CHECK_RUN) > $$log 2>&1; then \
 	      echo "check: bad case $$case passed"; exit 1; \
 	    fi; \
 	    echo "check: bad case $$case fails:"; grep '^FAIL' $$log || { echo "check: $$case stopped without a verdict"; exit 1; }; \

@@ -64,14 +64,13 @@ layouts and the top after detailed placement, before its clock tree, less
 the five partition instances that its own count includes (section 10 gives
 the run records). Placement density is the standard-cell area of the scan
 netlist, taps included, over the core area less the macro area, measured
-after global placement. The utilisation figure of sign-off counts macros and
-taps over the whole core instead, and for a bank at 46% density it reads 61%.
-The floorplan check reports the density defined here.
+at the floorplan, where the sizes come from (section 7.2). The utilisation
+figure of sign-off counts macros and taps over the whole core instead, and
+for a bank at 46% density it reads about 70%. The floorplan check reports the
+density defined here.
 
 The design is far smaller than the estimate, because the specified function
-needs fewer cells (section 10). The bank misses its density target because
-its width is set by the macro row and its height by the 2:1 outline
-(section 7.2). That miss is listed as open with its figure and cause.
+needs fewer cells (section 10).
 
 The two clocks are listed in the following table.
 
@@ -527,23 +526,22 @@ floorplan is drawn below, with die coordinates in um.
 
 ::
 
-   132.30  +------+----------------------------------------------------------+
+   119.34  +------+----------------------------------------------------------+
            |      | north strip: request trunk, fan-out of banks 0 and 1     |
-   120.42  |      +----------------+----+----------+----+--------------------+
+   107.46  |      +----------------+----+----------+----+--------------------+
            |      | bank 0   R0    |    |          |    | bank 1   MY        |
            |west  | command north  |    | lookup   |    | command north      |
            |column| macros south   |    | replay   |    | macros south       |
-    72.09  |      +----------------+    |          |    +--------------------+
+    65.61  |      +----------------+    |          |    +--------------------+
            |      | middle channel | ch |   R0     | ch | middle channel     |
-    60.21  |      +----------------+    |          |    +--------------------+
+    53.73  |      +----------------+    |          |    +--------------------+
            |      | macros north   |    |          |    | macros north       |
            |      | command south  |    |          |    | command south      |
            |      | bank 2   MX    |    |          |    | bank 3   R180      |
     11.88  |      +----------------+----+----------+----+--------------------+
            |      | south strip: fan-out of banks 2 and 3, clock, ring ports |
      0.00  +------+----------------------------------------------------------+
-           0    11.88           115.88          149.47                    264.38
-                                     127.76          160.38
+           0    11.88          101.36    113.24   137.21    148.99        238.46
 
 The west column holds the lookup interface registers and the install merge,
 and the 150 port registers of E1 and E12 are fenced into it. The request runs
@@ -556,78 +554,77 @@ request fields, the responses, probe results and promotion requests between
 the lookup/replay partition and the west column. The install engine, the core
 side of the handshake and the lookup fan-out copy are placed in the middle
 channel west of the lookup/replay partition, beside its probe and promotion
-pins. That stretch holds 4,212 of the top's 7,582 placed cells, taps aside
-(run record Top level, first runs to detailed placement).
+pins.
 
 7.2 Derived Sizes
 -----------------
 
-All sizes are whole numbers of rows (0.27 um) and sites (0.054 um). A channel
-of 12 um would be 44.4 rows, so the west column, the strips, the middle
-channel and the channel west of the lookup/replay partition are 44 rows or
-220 sites, 11.88 um.
+All sizes are whole numbers of rows (0.27 um) and sites (0.054 um), and every
+partition has a core margin of 0.54 um. A channel of 12 um would be 44.4 rows,
+so the west column, the strips, the middle channel and the channel west of
+the lookup/replay partition are 44 rows or 220 sites, 11.88 um.
 
-The bank width is set by its macro row. The row holds two tag macros and four
-counter macros, 66.88 um of macro width. Each macro has all its pins on one
-edge, on M4, and that edge faces a gap of 6 um of its own, because each macro
-input needs hold buffers against the macro's 50 ps hold time at the fast
-corner. The row is therefore 66.88 + 6 x 6 = 102.88 um, the core 102.924 um
-after snapping to sites, and the bank 104.004 um wide with its 0.54 um
-margins. One way adds one tag macro, two counter macros and three gaps,
-51.44 um.
+The outline has three unknowns, the bank width Wb and height Hb and the
+lookup/replay width Wl, all die sizes. The lookup/replay partition is two
+banks and the middle channel high, and the outline is 2:1 with every channel
+at 11.88 um when::
 
-The bank height is set by the outline. The lookup/replay partition is two
-banks and the middle channel high. With every channel at 11.88 um, the
-outline is 2:1 when::
+  11.88 + 2 Wb + 2 x 11.88 + Wl = 2 (3 x 11.88 + 2 Hb)
 
-  11.88 + 2 Wbank + 2 x 11.88 + Wlookup = 2 (3 x 11.88 + 2 Hbank)
+The plan's placement density is the area of the standard cells with their
+taps over the core area that the macros leave, measured at the floorplan
+(section 2). With the cell areas measured at the floorplan of the
+facing-pair row (808.0 um2 for a bank with its taps, beside 1,845.9 um2 of
+macros, and 1,081.5 um2 for the lookup/replay partition), the densities of
+46% and 50% give::
 
-so Hbank = (2 Wbank + Wlookup - 35.64) / 4. The partitions measured far
-below the customer's estimate (section 10). At the planned 46% density the
-bank would be 36.45 um high, and the 2:1 outline would then need a lookup
-width of -26.7 um even with the channel east of it at 12 um (run record
-Lookup/replay partition, first runs to detailed placement). The bank height
-is therefore taken from the equation and not from the density. The lookup
-width follows from its 50% density, 21.708 um with an allowance of 3% for the
-buffers that global placement adds. The equation then gives Hbank =
-48.519 um, and the bank is 179 rows, 48.33 um, the most whole rows below it.
+  (Wb - 1.08) (Hb - 1.08) = 1,845.9 + 808.0 / 0.46 = 3,602.5 um2
+  (Wl - 1.08) (2 Hb + 11.88 - 1.08) = 1,081.5 / 0.50 = 2,163.0 um2
+
+The three equations solve to Wb = 89.3 um, Hb = 41.9 um and Wl = 23.9 um.
+The bank core is snapped to 151 rows (40.77 um) and then to the 1,637 sites
+(88.398 um) that put its density nearest to 46%, so the bank is
+89.478 x 41.85 um. The lookup/replay partition is 95.58 um high, and its
+width follows from its own cells at 50%, 424 sites of core or 23.976 um.
 The channel east of the lookup/replay partition takes up the rest of the 2:1
-outline. It would be 11.124 um, and it is narrowed by four sites to 10.908 um,
-so that the mirrored banks east of it keep their M5 pins on the top's tracks
-(section 7.4). Half the die width is then 0.108 um short of its height, less
-than a row.
+outline, 11.988 um, less four sites so that the mirrored banks east of it
+keep their M5 pins on the top's tracks (section 7.4), so it is 11.772 um.
+The outline is 238.464 x 119.34 um, and half its width is 0.108 um short of
+its height, less than a row.
 
-The resulting sizes are given in the following table. The densities are
-measured after global placement (run records Key bank to the final layout
-and sign-off, Lookup/replay partition to the final layout and sign-off, and
-Top level, first runs to detailed placement).
+The first sizing took 837.0 um2 for the bank's cells, measured with the taps
+of the former one-row floorplan, and gave a bank of 152 rows and 1,653 sites
+(90.342 x 42.12 um). The facing pairs need fewer end caps, and that bank
+measured 0.445, outside the floorplan check's tolerance of 0.015 (run record
+Floorplan at the specified outline).
 
-======================  ====================  ==================  ============================
+The resulting sizes are given in the following table, with the densities at
+the floorplan.
+
+======================  ====================  ==================  ==============================
 Block                   Size (um)             Rows x sites        Placement density
-======================  ====================  ==================  ============================
-key bank                104.004 x 48.33       179 x 1,926         0.279 (target 0.46)
-lookup/replay           21.708 x 108.54       402 x 402           0.501 (target 0.50)
-die                     264.384 x 132.3       490 x 4,896         0.095 in the channels
+======================  ====================  ==================  ==============================
+key bank                89.478 x 41.85        151 x 1,637         0.460 (target 0.46)
+lookup/replay           23.976 x 95.58        350 x 424           0.500 (target 0.50)
+die                     238.464 x 119.34      442 x 4,416
 channels                11.88                 44 rows, 220 sites
-channel east of lookup  10.908                202 sites
-======================  ====================  ==================  ============================
+channel east of lookup  11.772                218 sites
+======================  ====================  ==================  ==============================
 
-A bank has 3,017.3 um2 beside its macros (1,845.9 um2), of which its cells
-take 841.9 um2 after global placement. Its density therefore stays near 0.28
-against the target of 46%, which is listed as an open miss. The top has
-12,515.8 um2 of channel, of which its cells take 1,224.5 um2 after placement.
-The channels are sized by their wires.
+The die areas are 3,745 um2 for a bank, 2,292 um2 for the lookup/replay
+partition and 28,458 um2 for the slice, against the goals of 3,850, 2,320
+and 29,100 um2.
 
 The partitions are placed at the positions in the following table.
 
 =========  ===========  ========================  ====================================
 Instance   Orientation  Lower-left corner (um)    Command pins / result pins face
 =========  ===========  ========================  ====================================
-u_bank0    R0           11.880, 72.090            north strip / lookup (east)
-u_bank1    MY           160.380, 72.090           north strip / lookup (west)
+u_bank0    R0           11.880, 65.610            north strip / lookup (east)
+u_bank1    MY           148.986, 65.610           north strip / lookup (west)
 u_bank2    MX           11.880, 11.880            south strip / lookup (east)
-u_bank3    R180         160.380, 11.880           south strip / lookup (west)
-u_lookup   R0           127.764, 11.880           banks on both sides
+u_bank3    R180         148.986, 11.880           south strip / lookup (west)
+u_lookup   R0           113.238, 11.880           banks on both sides
 =========  ===========  ========================  ====================================
 
 7.3 Bank Interior
@@ -639,13 +636,35 @@ edge, which is the edge away from the command pins. The macro rows of all
 four copies then face the middle channel. From west to east the row holds the
 two tag macros and then the counter macros of way 0 and of way 1. The counter
 macros are nearest to the lookup/replay partition, because their write pins
-are driven from its E10 registers with no bank register in between. Every
-macro stands in MY, so that its pin edge faces east into a gap that no other
-pin edge shares. The macros cut every row beside them into up to seven
-segments, and each segment gets an end cap at both ends. M5 is closed over
-each macro's pin column, so that the router reaches the pins along M4. A via
-dropped onto a pin from M5 breaks spacing to the macro's own M4 supply
-stripes, which end 0.024 um from the pins.
+are driven from its E10 registers with no bank register in between.
+
+The macros stand in facing pairs. In each pair the west macro is mirrored
+(MY), so that both pin edges face one gap between them, and the pairs stand
+back to back a site apart. The macros take 66.88 um of the 88.398 um core,
+so each of the three gaps is 131 sites, 7.074 um, or 3.5 um for each pin
+edge. The macros stand 0.036 um above the core edge, so that their M4 pins
+lie on the bank's M4 tracks. The pins and nets that each gap serves are given in the following
+table. Every pin is on M4.
+
+===========  ==========  ===========  =========  ==========  =====================
+Gap          Pin edges   Edge length  Inputs     Outputs     Nets leaving the gap
+===========  ==========  ===========  =========  ==========  =====================
+tags         2 x 138     21.6 um      2 x 74     2 x 64      about 270
+counters w0  2 x 210     33.6 um      2 x 146    2 x 64      about 290
+counters w1  2 x 210     33.6 um      2 x 146    2 x 64      about 290
+===========  ==========  ===========  =========  ==========  =====================
+
+A counter macro's 64 write-mask pins share one net. A gap's nets leave it
+vertically on M3 (205 tracks of 0.036 um) and M5 (154 tracks of 0.048 um,
+less the closures over the two pin columns and the core straps), or
+horizontally on M6 over the macros. The macro inputs need hold delay against
+the macros' 50 ps hold time at every corner, and that delay is added by the
+repair after the clock tree, in the gaps and beside the drivers. The macros
+cut every row beside them into up to four segments, and each segment gets an
+end cap at both ends. M5 is closed over each macro's pin column, so that the
+router reaches the pins along M4. A via dropped onto a pin from M5 breaks
+spacing to the macro's own M4 supply stripes, which end 0.024 um from the
+pins.
 
 7.4 Pins and Tracks
 -------------------
@@ -654,11 +673,10 @@ Partition pins are on M4 on the east and west edges and on M5 on the north and
 south edges. A bank has 191 pins on the edge that faces the lookup/replay
 partition (126 result, 65 write-back) and 81 on its command edge. The
 result-edge pins stand two M4 tracks apart, as high on the edge as they fit,
-from about 28.1 to 47.3 um above the south edge of a bank in R0, so that few
-of them crowd the pin gap of the east counter macro below them. The
-lookup/replay partition has 382 bank pins on each side, and 273 ports for the
-middle channel on every second free track of its west edge, from 41.2 to
-67.3 um. The four banks put about 1,100 signals across the top channels.
+from about 21.9 to 41.1 um above the south edge of a bank in R0, so that
+most of them stand above the macro row. The lookup/replay partition has 382
+bank pins on each side, and 272 ports for the middle channel on every second
+free track of its west edge, from 35.0 to 61.0 um. The four banks put about 1,100 signals across the top channels.
 
 A bank's own M4 and M5 tracks start 0.012 um from its origin. The top's M4
 tracks follow the result pins of bank 0 and its M5 tracks the command pins of

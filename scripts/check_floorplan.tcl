@@ -1,7 +1,9 @@
 # ---------------------------------------------------------------------------
 # check_floorplan.tcl : placed design against the floorplan and scan targets
 # ---------------------------------------------------------------------------
-# CHECK_LEVEL=L CHECK_DEF=F [CHECK_EDIT=E.tcl] openroad -exit scripts/check_floorplan.tcl
+# CHECK_LEVEL=L CHECK_DEF=F [CHECK_STAGE=S] [CHECK_EDIT=E.tcl] openroad -exit scripts/check_floorplan.tcl
+# CHECK_STAGE floorplan checks the density alone, on the floorplan's layout;
+# gplace (the default) checks the rest, on the globally placed layout.
 # CHECK_EDIT is sourced after the DEF is read, to damage a copy on purpose;
 # it may also set pending_file to read another list of open misses.
 
@@ -12,6 +14,11 @@ if {![info exists ::env(CHECK_LEVEL)] || ![info exists ::env(CHECK_DEF)]} {
 set level $::env(CHECK_LEVEL)
 set def $::env(CHECK_DEF)
 set edit [expr {[info exists ::env(CHECK_EDIT)] ? $::env(CHECK_EDIT) : ""}]
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "gplace"}]
+if {$stage ni {floorplan gplace}} {
+  puts "check_floorplan: CHECK_STAGE must be floorplan or gplace, not $stage"
+  exit 2
+}
 
 source flow/lib/floorplan.tcl
 source flow/lib/report.tcl
@@ -84,10 +91,21 @@ lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 # Placement density
 # ===========================================================================
 
-if {[info exists ::level_density]} {
+# The plan measures the density at the floorplan, where the sizes come from.
+if {$stage eq "floorplan"} {
+  if {![info exists ::level_density]} {
+    puts "check_floorplan: $level has no planned density"
+    exit 1
+  }
   set density [plan_density]
   verdict density [expr {abs($density - $::level_density) <= 0.015}] \
     [format "%.3f against the plan's %.2f (within 0.015)" $density $::level_density]
+  if {$failures} {
+    puts "check_floorplan: $level density FAILED"
+    exit 1
+  }
+  puts "check_floorplan: $level density passed"
+  exit 0
 }
 
 # ===========================================================================

@@ -23,35 +23,54 @@ foreach inst $macros {
 set site 0.054
 set row  0.27
 
-# The row of macros with a pin gap each sets the width. The height is the
-# level's die height less the margins, and the density follows from it.
-set margin $::level_core_margin
-set core_width [snap_up [expr {$macro_width + [llength $macros] * $::level_macro_gap}] $site]
-set gap [expr {floor(($core_width - $macro_width) / [llength $macros] / $site) * $site}]
-set blocks {}
-set x 0.0
-foreach inst $macros {
-  lassign [master_size $inst] width height
-  lappend blocks [list $x 0.0 [expr {$x + $width}] $height]
-  set x [snap_up [expr {$x + $width + $gap}] $site]
-}
-
+# The outline comes from the setup. The macros stand in facing pairs along
+# the row, each pair around one gap, and the pairs abut back to back, so the
+# width that the macros leave is shared out evenly among the gaps.
+set margin      $::level_core_margin
+set core_width  [expr {$::level_die_width - 2 * $margin}]
 set core_height [expr {$::level_die_height - 2 * $margin}]
-if {abs($core_height / $row - round($core_height / $row)) > 1e-6} {
-  error "floorplan: die height $::level_die_height um leaves a core that is no whole number of rows"
+foreach {size step} [list $core_width $site $core_height $row] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    error "floorplan: core $core_width x $core_height um is not whole sites and rows"
+  }
+}
+if {[llength $::level_macro_orients] != [llength $macros]} {
+  error "floorplan: [llength $macros] macros but [llength $::level_macro_orients] orientations"
 }
 if {$core_height < $macro_height + 2 * $row} {
   error "floorplan: core height $core_height um does not hold the macro row"
 }
+set gaps [llength [lsearch -all $::level_macro_orients MY]]
+set gap [expr {floor(($core_width - $macro_width) / $gaps / $site) * $site}]
+
+# Macro boxes in core coordinates, west to east. Macro widths are not whole
+# sites, so the gap shrinks by a site until the snapped row fits. Pairs stand
+# at least a site apart, because their obstructions reach their edges and a
+# sliver between them breaks metal spacing.
+while 1 {
+  set blocks {}
+  set x 0.0
+  foreach inst $macros orient $::level_macro_orients {
+    lassign [master_size $inst] width height
+    lappend blocks [list $x 0.0 [expr {$x + $width}] $height]
+    set x [snap_up [expr {$x + $width + ($orient eq "MY" ? $gap : $site)}] $site]
+  }
+  if {$x <= $core_width + $site + 1e-6} break
+  set gap [expr {$gap - $site}]
+}
+if {$gap < 2 * $::level_macro_gap} {
+  error [format "floorplan: gaps of %.3f um between facing macros, %.1f needed" $gap [expr {2 * $::level_macro_gap}]]
+}
+
 set tap_width [microns [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_[primary_flavour]] getWidth]]
 set taps [tap_area $core_width $core_height $blocks $::level_halo $::level_tap_distance $tap_width]
 set cell_area [expr {[scan_cell_area] + $taps}]
-puts [format "floorplan: core %.3f x %.3f um, cells %.1f um2, macros %.1f um2, density %.3f (plan %.2f)" \
-  $core_width $core_height $cell_area $macro_area \
+puts [format "floorplan: core %.3f x %.3f um, gaps %.3f um, cells %.1f um2, macros %.1f um2, density %.3f (plan %.2f)" \
+  $core_width $core_height $gap $cell_area $macro_area \
   [expr {$cell_area / ($core_width * $core_height - $macro_area)}] $::level_density]
 
 initialize_floorplan -site asap7sc7p5t \
-  -die_area  [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -die_area  [list 0 0 $::level_die_width $::level_die_height] \
   -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_level_layers
@@ -60,14 +79,11 @@ set_level_layers
 # Macro row
 # ===========================================================================
 
-# One row along the south edge, away from the command pins. Every macro is
-# mirrored so that its pin edge faces east, into a gap that no other pin
-# edge shares. Spare width widens the gaps evenly.
-set x $margin
-foreach inst $macros {
-  lassign [master_size $inst] width height
-  place_macro -macro_name [$inst getName] -location [list $x $margin] -orientation $::level_macro_orient
-  set x [snap_up [expr {$x + $width + $gap}] $site]
+# One row along the south edge, away from the command pins. In each pair the
+# west macro is mirrored, so that both pin edges face the gap between them.
+foreach inst $macros orient $::level_macro_orients block $blocks {
+  place_macro -macro_name [$inst getName] -location [list [expr {[lindex $block 0] + $margin}] $margin] \
+    -orientation $orient
 }
 
 # The macro pins lie 0.024 um from the ends of the macro's own M4 supply
@@ -78,7 +94,7 @@ set block [ord::get_db_block]
 set m5 [[ord::get_db_tech] findLayer M5]
 foreach inst $macros {
   set box [$inst getBBox]
-  set edge [expr {$::level_macro_orient eq "MY" ? [$box xMax] : [$box xMin]}]
+  set edge [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
   set reach [to_dbu 0.040]
   odb::dbObstruction_create $block $m5 [expr {$edge - $reach}] [$box yMin] [expr {$edge + $reach}] [$box yMax]
 }

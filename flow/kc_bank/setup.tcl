@@ -6,14 +6,14 @@ set ::level_top             kc_bank
 set ::level_macros          {fakeram7_128x64 fakeregfile_128x64}
 
 # floorplan
-# The macro row sets the width. The 2:1 top outline with its 11.88 um
-# channels then fixes the die height at 179 rows, so the placement density
-# stays well below the plan's 46%, which remains the target that the
-# floorplan check reports against.
+# The outline is the one that specification section 7.2 derives from the
+# plan's density and the 2:1 top. The macros stand in facing pairs, so that
+# each gap serves two pin edges and holds a pin gap for each.
 set ::level_density         0.46
-set ::level_die_height      48.33
-set ::level_macro_gap       6.0
-set ::level_macro_orient    MY
+set ::level_die_width       89.478
+set ::level_die_height      41.85
+set ::level_macro_gap       3.5
+set ::level_macro_orients   {MY R0 MY R0 MY R0}
 set ::level_core_margin     0.54
 set ::level_halo            {0.54 0.27}
 set ::level_tap_distance    25

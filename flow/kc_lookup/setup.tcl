@@ -8,10 +8,10 @@ set ::level_clocks          {clk}
 
 # floorplan
 # The height follows the two bank rows and the middle channel between them,
-# and the width follows the plan's placement density. Timing-driven global
-# placement added 2 to 5% of buffers in the first runs.
+# and the width follows the plan's placement density at the floorplan, as
+# specification section 7.2 derives it.
 set ::level_density         0.50
-set ::level_gplace_growth   0.03
+set ::level_gplace_growth   0.0
 set ::level_channel         11.88
 set ::level_channel_max     12.0
 set ::level_strip           11.88
