@@ -203,7 +203,7 @@ $(addsuffix -early,$(LEVELS)): %-early: $(BUILD)/%/$(EARLY_STAGE).odb
 $(addsuffix -image,$(LEVELS)): %-image:
 	@stage=$${IMAGE_STAGE:-$$(for s in $(STAGES); do test -f $(BUILD)/$*/$$s.def && echo $$s; done | tail -1)}; \
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$*/$$stage.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=runs/$*-$$stage.png \
-	  $(OPENROAD) -exit -no_init -no_splash flow/image.tcl > $(BUILD)/$*/logs/image.log 2>&1 && echo "runs/$*-$$stage.png"
+	  $(OPENROAD) -exit -no_init -no_splash $(firstword $(wildcard flow/$*/image.tcl) flow/image.tcl) > $(BUILD)/$*/logs/image.log 2>&1 && echo "runs/$*-$$stage.png"
 
 $(addsuffix -clean,$(LEVELS)): %-clean:
 	rm -rf $(BUILD)/$*
@@ -276,3 +276,4 @@ signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb) $(foreach level,
 	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
 
 include scripts/checks.mk
+include eco/eco.mk

@@ -10,7 +10,12 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. Findings
 R1 to R12 come from that review, and cases C1 to C4 from a second reading of
 the plan against the requirements. Counterexamples M1 to M12 come from the
-protocol models, the message model and the pipeline model. The plan was
+protocol models, the message model and the pipeline model. Findings F1 to
+F6 come from a review of the floorplan at the specified outline (Puku-KC
+Specification, section 7), by a reviewer who had only the requirements and
+that section, at its first sizing of 152 rows and 1,653 sites. Cases E1 to
+E4 are hazards of ECO 1 (Puku-KC Specification, section 12.1), worked
+through when the change was designed. The plan was
 changed for each fault, and the Puku-KC Specification and the Puku-KC
 Interface state the result. The last column names the testbench runs, the
 models, the floorplan check (the script in CI that holds the placed design to
@@ -230,3 +235,92 @@ The findings and cases are listed in the following table.
      - No rule changed. M7 is excluded because every ring-side level lasts a
        ring cycle and the core samples it.
      - message model, pipeline model, ``bypass``
+   * - F1
+     - All four banks would stand half a pitch (0.024 um) off the top's M5
+       tracks, since a bank's tracks start 0.012 um from its origin (bank 0
+       at 11.892 um, 247.5 pitches), and banks 1 and 3 end on the die edge,
+       so moving the east channel cannot realign them.
+     - no fault
+     - The top's M4 and M5 tracks start at the offsets of bank 0's pins
+       (0.006 and 0.036 um, section 7.4), and the east channel takes four
+       sites less so that banks 1 and 3 land on them. The die width follows
+       from the channel, so the east banks move with it.
+     - top global and detailed route with no pin-access failure, sign-off
+       ``routing`` at the top
+   * - F2
+     - The bank misses 46%. It was sized on 837.0 um2 of cells measured with
+       the former row's taps, and its facing-pair floorplan has 809.8 um2,
+       which reads 0.445.
+     - moderate
+     - The outline is sized again on the measured 808.0 um2, at 151 rows and
+       1,637 sites, which reads 0.460. The density is measured at the
+       floorplan, as the sizes are.
+     - floorplan check ``density`` at every partition
+   * - F3
+     - Hold delay at the macro inputs is not budgeted. At five buffers an
+       input in the gaps, a tag gap needs 730 buffers (33% of its area) and
+       a counter gap 800 to 1,440.
+     - moderate
+     - Measured instead. The write mask of a counter macro is one net. Hold
+       repair after the tree put 881 buffers in the bank, 29 of them in the
+       tag gap, 52 and 106 in the counter gaps, and the other 694 outside
+       the gaps, most of them beside the drivers above the macros. The bank
+       routed with no overflow and no router violations.
+     - run record Floorplan at the specified outline, sign-off ``slack``
+   * - F4
+     - 418 sites give the lookup/replay partition 0.505 at the first sizing,
+       not the stated 0.504, and above 50%.
+     - minor
+     - The second sizing gives it 424 sites at 0.500.
+     - floorplan check ``density``
+   * - F5
+     - The macro widths are not whole sites, so three gaps of 137 sites
+       cannot all start and end on sites, and a macro on the core edge puts
+       its M4 pins 0.012 um off the tracks.
+     - minor
+     - The floorplan shrinks the gap by a site until the snapped row fits
+       (131 sites at the second sizing), and the macros stand at 0.576 um,
+       with their pins on the M4 tracks.
+     - floorplan check ``pin_gap``, sign-off ``routing``
+   * - F6
+     - 809.8 um2 of bank cells cannot hold the customer's estimate of about
+       20,000 instances a bank.
+     - no fault
+     - The estimate is not a target of the floorplan. The measured counts
+       and the planned size are in section 10.
+     - targets check ``instances``
+   * - E1
+     - A probe judged by the flag. An INSERT that rekeys a slot with the
+       other flag gets code 6 from its probe, finds no entry, and stores the
+       address a second time in another bank.
+     - serious
+     - Only lookups are judged by the flag, probes find their entry whatever
+       the command's flag.
+     - ``flag`` (rekey of the current slot with the other flag in both ways
+       of every bank, key-store address checked), ``rekey``
+   * - E2
+     - A frame of the other flag with a high packet number that wrote its
+       counter would leave the client's later frames as REPLAY, and one on a
+       NEW slot would promote it.
+     - no fault
+     - The lookup/replay unit counts code 6 as not found, so the frame writes
+       no counter, enters no update-table entry and raises no promotion.
+     - ``flag`` (frames of both flags on both slots of one client at
+       spacings 1 to 9, a third rekey after such frames on a NEW slot),
+       ``workload`` (a share of the frames on a slot of the other flag)
+   * - E3
+     - A single-bit error on a flag bit would give code 6 to a frame of the
+       right flag if the raw word were compared.
+     - no fault
+     - The flag is taken from the corrected word, as the key ID is.
+     - ``flag`` (bit 53 and bit 56 flipped in both ways of every bank, both
+       flipped for ECC)
+   * - E4
+     - A rekey that changes a slot's flag while frames of the old flag are
+       in flight, with its counter value in the update table.
+     - no fault
+     - The tag word is written at E4 of the install's slot, so frames behind
+       it are judged by the new flag and see the new counter through the
+       bypass.
+     - ``flag`` (frames of the old and the new flag 1 to 8 slots behind the
+       rekey, and across a rekey to a key of the other flag)

@@ -49,3 +49,31 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,instances,dens
 2026-12-25,kc_bank,signoff,36.4,0.0,13.8,0,0,909.4,5487,,2026-12-25-signoff-all-levels.rst
 2026-12-25,kc_lookup,signoff,47.0,0.0,3.7,0,0,1351.7,8757,,2026-12-25-signoff-all-levels.rst
 2026-12-25,kc_slice,signoff,38.2,0.0,13.7,0,0,1279.3,9251,,2026-12-25-signoff-all-levels.rst
+2026-12-26,kc_bank,floorplan,,,,,,808.1,4826,0.445,2026-12-26-floorplan-outline.rst
+2026-12-26,kc_bank,gplace,26.6,0.0,-9.3,,,819.9,4919,0.451,2026-12-26-floorplan-outline.rst
+2026-12-26,kc_bank,place,101.1,0.0,16.9,,,857.2,5465,0.472,2026-12-26-floorplan-outline.rst
+2026-12-26,kc_bank,cts,24.8,0.0,15.0,,,929.8,6294,0.512,2026-12-26-floorplan-outline.rst
+2026-12-26,kc_bank,route,48.3,0.0,13.9,0,0,937.7,6374,0.516,2026-12-26-floorplan-outline.rst
+2026-12-26,kc_lookup,floorplan,,,,,,1081.6,5878,0.504,2026-12-26-floorplan-outline.rst
+2026-12-26,kc_lookup,gplace,-84.5,-618.2,-8.8,,,1107.4,6101,0.516,2026-12-26-floorplan-outline.rst
+2026-12-26,kc_lookup,place,44.0,0.0,18.1,,,1195.6,7163,0.557,2026-12-26-floorplan-outline.rst
+2026-12-26,kc_lookup,route,42.6,0.0,11.9,0,0,1407.9,9597,0.656,2026-12-26-floorplan-outline.rst
+2026-12-26,kc_slice,place,67.8,0.0,-21.0,,,1178.3,9794,0.105,2026-12-26-floorplan-outline.rst
+2026-12-26,kc_bank,floorplan,,,,,,808.0,4822,0.460,2026-12-26-floorplan-outline.rst
+2026-12-26,kc_bank,gplace,-4.1,-4.1,-8.8,,,821.4,4933,0.467,2026-12-26-floorplan-outline.rst
+2026-12-26,kc_bank,place,100.9,0.0,17.2,,,857.2,5453,0.488,2026-12-26-floorplan-outline.rst
+2026-12-26,kc_bank,cts,26.6,0.0,15.0,,,934.0,6370,0.531,2026-12-26-floorplan-outline.rst
+2026-12-26,kc_bank,route,50.4,0.0,13.6,0,0,937.6,6411,0.533,2026-12-26-floorplan-outline.rst
+2026-12-26,kc_bank,final,50.4,0.0,13.6,0,0,937.6,6411,0.533,2026-12-26-floorplan-outline.rst
+2026-12-26,kc_lookup,floorplan,,,,,,1081.5,5874,0.500,2026-12-26-floorplan-outline.rst
+2026-12-26,kc_lookup,gplace,-41.4,-251.1,-8.8,,,1107.5,6114,0.512,2026-12-26-floorplan-outline.rst
+2026-12-26,kc_lookup,place,46.1,0.0,16.5,,,1186.8,7182,0.549,2026-12-26-floorplan-outline.rst
+2026-12-26,kc_lookup,cts,27.9,0.0,9.2,,,1326.2,8736,0.613,2026-12-26-floorplan-outline.rst
+2026-12-26,kc_lookup,route,38.0,0.0,12.0,0,0,1392.7,9512,0.644,2026-12-26-floorplan-outline.rst
+2026-12-26,kc_lookup,final,38.0,0.0,12.0,0,0,1392.7,9512,0.644,2026-12-26-floorplan-outline.rst
+2026-12-26,kc_slice,floorplan,,,,,,931.3,7573,0.083,2026-12-26-floorplan-outline.rst
+2026-12-26,kc_slice,gplace,-351.9,-18415.7,-38.7,,,1158.4,9882,0.104,2026-12-26-floorplan-outline.rst
+2026-12-26,kc_slice,place,71.6,0.0,-22.1,,,1189.0,9865,0.106,2026-12-26-floorplan-outline.rst
+2026-12-26,kc_slice,cts,44.3,0.0,15.1,,,1236.0,10353,0.110,2026-12-26-floorplan-outline.rst
+2026-12-26,kc_slice,route,63.9,0.0,13.8,0,0,1312.5,11210,0.117,2026-12-26-floorplan-outline.rst
+2026-12-26,kc_slice,final,64.8,0.0,13.8,0,0,1312.5,11210,0.117,2026-12-26-floorplan-outline.rst

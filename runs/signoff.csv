@@ -1,32 +1,32 @@
 name,figure,value
 kc_bank,bench_latency_cycles,12
 kc_bank,bench_lookups_per_kcycle,1000
-kc_bank,cell_area_um2,909.355
-kc_bank,core_area_um2,4863.16
-kc_bank,die_area_um2,5026.51
+kc_bank,cell_area_um2,912.256
+kc_bank,core_area_um2,3603.99
+kc_bank,die_area_um2,3744.65
 kc_bank,excepted_endpoints,0
 kc_bank,exceptions,2
-kc_bank,hold_slack_ns,0.013813
+kc_bank,hold_slack_ns,0.013148
 kc_bank,period_ns,0.8333
-kc_bank,power_mw,51.7213
-kc_bank,setup_slack_ns,0.036394
+kc_bank,power_mw,51.7231
+kc_bank,setup_slack_ns,0.056235
 kc_bank,synth_cells,3948
 kc_bank,timed_endpoints,6132
-kc_bank,wire_length_um,41892.2
+kc_bank,wire_length_um,39557.4
 kc_lookup,bench_latency_cycles,12
 kc_lookup,bench_lookups_per_kcycle,1000
-kc_lookup,cell_area_um2,1351.73
-kc_lookup,core_area_um2,2210.88
-kc_lookup,die_area_um2,2350.33
+kc_lookup,cell_area_um2,1372.26
+kc_lookup,core_area_um2,2163.67
+kc_lookup,die_area_um2,2291.63
 kc_lookup,excepted_endpoints,0
 kc_lookup,exceptions,2
-kc_lookup,hold_slack_ns,0.003732
+kc_lookup,hold_slack_ns,0.011493
 kc_lookup,period_ns,0.8333
-kc_lookup,power_mw,4.54905
-kc_lookup,setup_slack_ns,0.047025
+kc_lookup,power_mw,4.57794
+kc_lookup,setup_slack_ns,0.049702
 kc_lookup,synth_cells,5174
 kc_lookup,timed_endpoints,10074
-kc_lookup,wire_length_um,56763.3
+kc_lookup,wire_length_um,53965.8
 kc_slice,bench_latency_cycles,12
 kc_slice,bench_lookups_per_kcycle,1000
 kc_slice,cell_area_um2,1279.29
