@@ -15,7 +15,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE all ci check model signoff
+.PHONY: FORCE all ci check model signoff handoff handoff-base handoff-eco
 
 # ===========================================================================
 # RTL by level
@@ -275,5 +275,66 @@ signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb) $(foreach level,
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
 
+# ===========================================================================
+# Hand-off to chip integration
+# ===========================================================================
+
+# The views of a revision go to build/handoff/REV, their logs to
+# build/handoff/logs/REV. A revision is named by its builds of the slice,
+# the key bank and the lookup/replay partition, each of which holds its
+# files under the base level's name, and every file handed off keeps that
+# name. The ECO revision joins once its slice is built.
+HANDOFF_DIR        = $(BUILD)/handoff
+HANDOFF_MODES     := func shift
+HANDOFF_ECO_SLICE ?= $(BUILD)/kc_slice_eco12
+HANDOFF_ECO_BANK  ?= $(BUILD)/kc_bank_eco1
+HANDOFF_REVISIONS ?= base $(if $(wildcard $(HANDOFF_ECO_SLICE)/final.odb),eco)
+
+HANDOFF_ENV    = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) VT="$(VT)" PNR_HOOKS=$(PNR_HOOKS)
+handoff_kit    = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
+# $(1) corner, $(2) bank folder, $(3) lookup folder
+handoff_libs   = $(call handoff_kit,$(1)) $(2)/kc_bank_$(1).lib $(3)/kc_lookup_$(1).lib
+# $(1) log, $(2) settings, $(3) script
+handoff_run    = { $(2) $(HANDOFF_ENV) $(PNR_RUN) -threads $(THREADS) $(3) > $(1) 2>&1 || { tail -30 $(1); exit 1; }; } \
+                 && $(call PNR_LOG_CHECK,$(1))
+
+# $(1) revision, $(2) slice folder, $(3) bank folder, $(4) lookup folder
+define handoff_rule
+handoff-$(1): $(2)/final.odb $(3)/kc_bank.lef $(4)/kc_lookup.lef
+	@echo "handoff $(1): $(2), $(3) and $(4) to $(HANDOFF_DIR)/$(1), logs in $(HANDOFF_DIR)/logs/$(1)"
+	@rm -rf $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/logs/$(1)
+	@mkdir -p $(addprefix $(HANDOFF_DIR)/$(1)/,gds lef lib netlist spef sdc) $(HANDOFF_DIR)/logs/$(1)
+	@cp $(2)/final.gds $(HANDOFF_DIR)/$(1)/gds/kc_slice.gds
+	@$(foreach corner,$(CORNERS),$(call handoff_run,$(HANDOFF_DIR)/logs/$(1)/views_$(corner).log, \
+	  LEVEL=kc_slice CORNER=$(corner) SOURCE_DIR=$(2) OUT_DIR=$(HANDOFF_DIR)/$(1) WORK_DIR=$(HANDOFF_DIR)/logs/$(1) \
+	  SDC=$(call SDC_FUNC,kc_slice) LIBS="$(call handoff_libs,$(corner),$(3),$(4))",flow/handoff/views.tcl) && ) true
+	@cp $(3)/kc_bank.lef $(4)/kc_lookup.lef $(HANDOFF_DIR)/$(1)/lef/
+	@cp $(foreach corner,$(CORNERS),$(3)/kc_bank_$(corner).lib $(4)/kc_lookup_$(corner).lib) $(HANDOFF_DIR)/$(1)/lib/
+	@cp $(2)/final.v $(HANDOFF_DIR)/$(1)/netlist/kc_slice.v
+	@cp $(3)/final.v $(HANDOFF_DIR)/$(1)/netlist/kc_bank.v
+	@cp $(4)/final.v $(HANDOFF_DIR)/$(1)/netlist/kc_lookup.v
+	@$(call handoff_run,$(HANDOFF_DIR)/logs/$(1)/parasitics_kc_slice.log, \
+	  LEVEL=kc_slice SOURCE_DIR=$(2) OUT_DIR=$(HANDOFF_DIR)/$(1) CORNERS="$(CORNERS)" \
+	  LIBS="$(call handoff_libs,slow,$(3),$(4))",flow/handoff/parasitics.tcl)
+	@$(call handoff_run,$(HANDOFF_DIR)/logs/$(1)/parasitics_kc_bank.log, \
+	  LEVEL=kc_bank SOURCE_DIR=$(3) OUT_DIR=$(HANDOFF_DIR)/$(1) CORNERS="$(CORNERS)" \
+	  LIBS="$(SLOW_LIBS)",flow/handoff/parasitics.tcl)
+	@$(call handoff_run,$(HANDOFF_DIR)/logs/$(1)/parasitics_kc_lookup.log, \
+	  LEVEL=kc_lookup SOURCE_DIR=$(4) OUT_DIR=$(HANDOFF_DIR)/$(1) CORNERS="$(CORNERS)" \
+	  LIBS="$(SLOW_LIBS)",flow/handoff/parasitics.tcl)
+	@$(foreach mode,$(HANDOFF_MODES),$(call handoff_run,$(HANDOFF_DIR)/logs/$(1)/constraints_$(mode).log, \
+	  LEVEL=kc_slice MODE=$(mode) SOURCE_DIR=$(2) OUT_DIR=$(HANDOFF_DIR)/$(1) SDC=constraints/kc_slice.$(mode).sdc \
+	  LIBS="$(SLOW_LIBS)",flow/handoff/constraints.tcl) && ) true
+	@git log -1 --format='commit %H' > $(HANDOFF_DIR)/$(1)/SOURCE
+	@git status --porcelain --untracked-files=no | sed 's/^.. /changed /' >> $(HANDOFF_DIR)/$(1)/SOURCE
+	@cd $(HANDOFF_DIR)/$(1) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff $(1): $$$$(find $(HANDOFF_DIR)/$(1) -type f | wc -l) files in $(HANDOFF_DIR)/$(1)"
+endef
+
+$(eval $(call handoff_rule,base,$(BUILD)/kc_slice,$(BUILD)/kc_bank,$(BUILD)/kc_lookup))
+$(eval $(call handoff_rule,eco,$(HANDOFF_ECO_SLICE),$(HANDOFF_ECO_BANK),$(BUILD)/kc_lookup))
+
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
+	@$(if $(filter eco,$(HANDOFF_REVISIONS)),true,echo "handoff: ECO revision left out, $(HANDOFF_ECO_SLICE)/final.odb is not built")
+
 include scripts/checks.mk
-include eco/eco.mk

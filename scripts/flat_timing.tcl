@@ -116,14 +116,47 @@ dict for {instance entry} $::level_partitions {
 read_spef $spef(kc_slice)
 
 # Before the top's tree is built its clocks stay ideal, as in its flow.
-set tree [expr {$stage(kc_slice) in {cts route final}}]
+set tree [expr {$stage(kc_slice) in {cts route eco final}}]
 if {$tree} {
   set ::clock_tree_built 1
 } else {
   puts "NOTE  kc_slice has no clock tree yet ($stage(kc_slice)): clocks ideal, no latency figures"
 }
+
+# ===========================================================================
+# Constraints
+# ===========================================================================
+
+# The top's port budgets count from the mean clock arrival at its own
+# registers, since sign-off sees the partitions only as timing models. Each
+# partition's clock is held at 0 where it enters while the SDC picks its
+# reference register, and released after. Case analysis serves here because
+# a lifted set_disable_timing leaves the timer's clock network stale.
+set entries {}
+dict for {instance entry} $::level_partitions {
+  lappend entries {*}[get_pins -of_objects [get_nets $instance/clk] -filter "direction == input && is_hierarchical == 0"]
+}
 set ::env(SIGNOFF_MODE) $mode
+set_case_analysis 0 $entries
 read_sdc constraints/kc_slice.$mode.sdc
+unset_case_analysis $entries
+
+# The shift mode opens the clock gates through SE. The timer passes no rising
+# edge through a gate whose enable condition is constant, so its registers
+# would go untimed. SE is set to 0 at the gates alone: the clock then takes
+# the gate's unconditional arc, as in the functional mode, and the enable
+# check that this brings in can only be pessimistic at the shift period.
+set gate_tests {}
+foreach pin [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"] {
+  if {[sta::pin_sim_logic_value $pin] eq "1"} {
+    lappend gate_tests $pin
+  }
+}
+if {[llength $gate_tests]} {
+  set_case_analysis 0 $gate_tests
+  figure kc_slice gate_test/$run "SE held at 0 on [llength $gate_tests] clock gates, so that their registers are timed"
+}
+
 if {[info exists ::env(FLAT_EDIT)] && $::env(FLAT_EDIT) ne ""} {
   source $::env(FLAT_EDIT)
 }
@@ -167,6 +200,60 @@ verdict kc_slice flat_annotation/$run [expr {![llength $bare]}] \
 figure kc_slice flat_crossing/$run "$partial drivers reach loads across a partition edge, timed with their own level's wire only"
 
 # ===========================================================================
+# Clocks and endpoints
+# ===========================================================================
+
+proc level_of {name} {
+  set instance [lindex [split $name /] 0]
+  if {[dict exists $::level_partitions $instance]} {
+    return [lindex [dict get $::level_partitions $instance] 0]
+  }
+  return kc_slice
+}
+
+# A register whose clock case analysis stops has no arrival at all.
+set untimed 0
+set stopped {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || ![string is double $arrival]} {
+    error "flat_timing: unparsed arrival '$arrival' at [get_full_name $pin]"
+  }
+  if {abs($arrival) > 1e6} {
+    incr untimed
+    lappend stopped [get_full_name $pin]
+  }
+}
+
+# Each gap that the timer finds is counted from its heading, and a line
+# that belongs to no heading stops the check.
+with_output_to_variable gaps {check_setup -verbose -no_clock -unconstrained_endpoints}
+set unclocked 0
+set unconstrained 0
+set heading ""
+set examples {}
+foreach line [split $gaps "\n"] {
+  if {[regexp {There (?:is|are) (\d+) unclocked register} $line -> count]} {
+    set unclocked $count
+    set heading unclocked
+  } elseif {[regexp {There (?:is|are) (\d+) unconstrained endpoint} $line -> count]} {
+    set unconstrained $count
+    set heading unconstrained
+  } elseif {[string trim $line] eq ""} {
+    continue
+  } elseif {$heading ne "" && [string match "  *" $line]} {
+    dict lappend examples $heading [string trim $line]
+  } else {
+    error "flat_timing: unparsed check_setup line '$line'"
+  }
+}
+set first_unclocked [lrange [lsort -unique [concat $stopped [expr {[dict exists $examples unclocked] ? [dict get $examples unclocked] : {}}]]] 0 2]
+verdict kc_slice flat_clocked/$run [expr {!$unclocked && !$untimed}] \
+  "$unclocked register clock pins without a clock, $untimed without an arrival $first_unclocked"
+verdict kc_slice flat_constrained/$run [expr {!$unconstrained}] \
+  "$unconstrained unconstrained endpoints [expr {[dict exists $examples unconstrained] ? [lrange [dict get $examples unconstrained] 0 2] : {}}]"
+
+# ===========================================================================
 # Slack
 # ===========================================================================
 
@@ -183,20 +270,32 @@ set summary [open $summary_file.part w]
 puts $summary "netlists {[lmap level $levels {list $level $stage($level) [lindex [exec sha256sum $build/$level/$stage($level).v] 0]}]}"
 puts $summary "tree $tree"
 
-# The port budgets count from the mean clock arrival at the session's
-# registers, which in a flat design are those of every level, so paths from
-# and to ports are only shown here. Sign-off holds them at each level.
-foreach {check side} {setup max hold min} {
-  lassign [slack_figures $side] wns tns
-  figure kc_slice flat_all_$check/$run [format "WNS %.1f ps, TNS %.1f ps, port paths included" $wns $tns]
+# Every path counts, from and to the ports too. The five worst endpoints of
+# each check are listed, and their paths written in full.
+set paths_file $out/$mode.$corner.paths
+if {[info exists ::env(FLAT_SUMMARY)]} {
+  set paths_file [file rootname $summary_file].paths
 }
-set_false_path -from [all_inputs -no_clocks]
-set_false_path -to [all_outputs]
+file delete -force $paths_file
 foreach {check side} {setup max hold min} {
   lassign [slack_figures $side] wns tns
-  verdict kc_slice flat_$check/$run [expr {$wns >= 0}] [format "WNS %.1f ps, TNS %.1f ps between registers and macros" $wns $tns]
+  verdict kc_slice flat_$check/$run [expr {$wns >= 0}] [format "WNS %.1f ps, TNS %.1f ps, port paths included" $wns $tns]
   puts $summary "${check}_wns $wns"
   puts $summary "${check}_tns $tns"
+
+  set rank 0
+  foreach end [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {
+    if {[incr rank] > 5} break
+    set start [get_full_name [get_property $end startpoint]]
+    set finish [get_full_name [get_property $end endpoint]]
+    set slack [get_property $end slack]
+    figure kc_slice worst_$check/$rank/$run [format "%.1f ps from %s to %s" $slack $start $finish]
+  }
+  with_output_to_variable paths [list report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1]
+  set report [open $paths_file a]
+  puts $report $paths
+  close $report
 }
 
 # ===========================================================================
@@ -206,36 +305,21 @@ foreach {check side} {setup max hold min} {
 # Latency of the rising edge at each register, late, grouped by the level
 # that holds the register. The port registers of the west column are held
 # apart for the specification's short branch.
-proc level_of {name} {
-  set instance [lindex [split $name /] 0]
-  if {[dict exists $::level_partitions $instance]} {
-    return [lindex [dict get $::level_partitions $instance] 0]
-  }
-  return kc_slice
-}
-
 proc spread {values} {
   set sorted [lsort -real $values]
   list [lindex $sorted 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $sorted end]
 }
 
+set top_mean {}
 foreach clock [get_clocks *] {
   if {!$tree} break
   set name [get_name $clock]
   set latency {}
   set ports {}
-  set untimed 0
   foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
     set instance [get_full_name [get_cells -of_objects $pin]]
     set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || ![string is double $arrival]} {
-      error "flat_timing: unparsed arrival '$arrival' at [get_full_name $pin]"
-    }
-    # A clock gate held open by case analysis passes no edge in the timer.
-    if {abs($arrival) > 1e6} {
-      incr untimed
-      continue
-    }
+    if {abs($arrival) > 1e6} continue
     dict lappend latency [level_of $instance] $arrival
     foreach pattern $::level_west_column {
       if {[string match $pattern $instance]} {
@@ -244,9 +328,6 @@ foreach clock [get_clocks *] {
     }
   }
 
-  if {$untimed} {
-    figure kc_slice untimed/$name/$run "$untimed registers behind clock gates that case analysis holds open have no arrival"
-  }
   set means {}
   set all {}
   dict for {level values} $latency {
@@ -255,6 +336,9 @@ foreach clock [get_clocks *] {
     puts $summary "latency_${name}_$level {$low $mean $high}"
     lappend means $mean
     lappend all {*}$values
+    if {$level eq "kc_slice"} {
+      dict set top_mean $name $mean
+    }
   }
   lassign [spread $means] low mean high
   lassign [spread $all] all_low all_mean all_high
@@ -277,6 +361,38 @@ foreach check {setup hold} {
       figure kc_slice clock_skew/$check/$clock/$run "$value ps worst path skew"
     }
   }
+}
+
+# ===========================================================================
+# Port reference
+# ===========================================================================
+
+# The constraints as the timer holds them name the register that each port
+# delay counts from. Behind a built tree it must be a top register.
+set sdc_file $out/$mode.$corner.sdc
+if {[info exists ::env(FLAT_SUMMARY)]} {
+  set sdc_file [file rootname $summary_file].sdc
+}
+write_sdc -no_timestamp -digits 3 $sdc_file
+set in [open $sdc_file]
+set references {}
+foreach line [split [read $in] "\n"] {
+  if {[regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+    dict set references $clock $pin 1
+  }
+}
+close $in
+foreach clock [lsort [dict keys $top_mean]] {
+  if {![dict exists $references $clock]} {
+    verdict kc_slice flat_reference/$clock/$run 0 "no port delay of $clock counts from a register, although the tree is built"
+    continue
+  }
+  set pins [dict keys [dict get $references $clock]]
+  set outside [lmap pin $pins {if {[level_of $pin] eq "kc_slice"} continue; set pin}]
+  set arrivals [lmap pin $pins {format %.1f [get_property [get_pins $pin] arrival_max_rise]}]
+  verdict kc_slice flat_reference/$clock/$run [expr {![llength $outside]}] \
+    [format "port delays count from %s at %s ps, top registers' mean %.1f ps" [join $pins ", "] [join $arrivals ", "] [dict get $top_mean $clock]]
+  puts $summary "reference_$clock {$pins}"
 }
 
 close $summary

@@ -13,10 +13,13 @@ set platform $::env(PLATFORM_DIR)
 set levels {kc_bank kc_lookup kc_slice}
 set partitions {kc_bank kc_lookup}
 
-# The customer's estimates are placed instances by level. Their "about
-# 111,000" is read as within 10%.
+# The customer's estimates are placed instances by level, about 111,000 in
+# all, and stand beside the measured counts. The count is held to the
+# planned size as the Puku-KC Specification corrected it in section 10, so
+# that logic lost on the way to the layout shows.
 set estimate           {kc_bank 20000 kc_lookup 21000 kc_slice 10000}
-set instance_target    111000
+set customer_estimate  111000
+set planned_instances  48841
 set instance_tolerance 0.10
 set macro_target       24
 set slvt_limit         0.32
@@ -124,10 +127,12 @@ foreach level $levels {
   incr total [expr {[dict get $copies $level] * $instances}]
   incr macros [expr {[dict get $copies $level] * [dict get $count($level) macros]}]
 }
-set deviation [expr {double($total - $instance_target) / $instance_target}]
+set deviation [expr {double($total - $planned_instances) / $planned_instances}]
 verdict kc_slice instances [expr {abs($deviation) <= $instance_tolerance}] \
-  [format "%d placed instances at all levels, banks four times, against about %d (%+.1f%%, within %.0f%%)" \
-    $total $instance_target [expr {100 * $deviation}] [expr {100 * $instance_tolerance}]]
+  [format "%d placed instances at all levels, banks four times, against the planned %d (%+.1f%%, within %.0f%%)" \
+    $total $planned_instances [expr {100 * $deviation}] [expr {100 * $instance_tolerance}]]
+figure kc_slice instance_estimate [format "%d placed instances against the customer's estimate of about %d (%+.1f%%)" \
+  $total $customer_estimate [expr {100.0 * ($total - $customer_estimate) / $customer_estimate}]]
 verdict kc_slice macros [expr {$macros == $macro_target}] "$macros macros at all levels, against $macro_target"
 
 # ===========================================================================

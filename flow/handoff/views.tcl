@@ -1,0 +1,55 @@
+# ---------------------------------------------------------------------------
+# views.tcl : abstract and timing view of a built level, one corner
+# ---------------------------------------------------------------------------
+
+set level  $::env(LEVEL)
+set corner $::env(CORNER)
+set source $::env(SOURCE_DIR)
+set out    $::env(OUT_DIR)
+set work   $::env(WORK_DIR)
+set_thread_count $::env(THREADS)
+
+foreach library [lsort [glob flow/lib/*.tcl]] {
+  source $library
+}
+source flow/$level/setup.tcl
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
+# One corner a session, because with several loaded every view gets the
+# slow corner's clock to output. LIBS holds the cells, macros and the
+# partitions of this revision at that corner.
+foreach library $::env(LIBS) {
+  read_liberty $library
+}
+read_db $source/final.odb
+set_kit_wires
+read_spef $source/final.spef
+
+# The chip times its own drivers into the block, so the model is written
+# from a copy of the SDC without driving cells.
+set sdc [open $::env(SDC)]
+set copy [open $work/views_$corner.sdc w]
+foreach line [split [read $sdc] "\n"] {
+  if {![regexp {^\s*set_driving_cell\M} $line]} {
+    puts $copy $line
+  }
+}
+close $sdc
+close $copy
+
+set ::clock_tree_built 1
+read_sdc $work/views_$corner.sdc
+
+file mkdir $out/lib $out/lef
+write_timing_model -library_name ${level}_$corner $out/lib/${level}_$corner.lib.part
+file rename -force $out/lib/${level}_$corner.lib.part $out/lib/${level}_$corner.lib
+
+# The chip routes no signal across the block, so every layer that the
+# block uses is closed over all of it.
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/lef/$level.lef.part
+  file rename -force $out/lef/$level.lef.part $out/lef/$level.lef
+}
+puts "handoff views: $level $corner from $source/final.odb"
