@@ -29,16 +29,16 @@ kc_lookup,timed_endpoints,10074
 kc_lookup,wire_length_um,53965.8
 kc_slice,bench_latency_cycles,12
 kc_slice,bench_lookups_per_kcycle,1000
-kc_slice,cell_area_um2,1279.29
-kc_slice,core_area_um2,34978
-kc_slice,die_area_um2,34978
+kc_slice,cell_area_um2,1230.87
+kc_slice,core_area_um2,28458.3
+kc_slice,die_area_um2,28458.3
 kc_slice,excepted_endpoints,592
 kc_slice,exceptions,14
-kc_slice,hold_slack_ns,0.013656
+kc_slice,hold_slack_ns,0.012988
 kc_slice,max_delays_ns,0.8333
 kc_slice,period_ns,0.8333
-kc_slice,power_mw,84.1329
-kc_slice,setup_slack_ns,0.038211
+kc_slice,power_mw,83.8
+kc_slice,setup_slack_ns,0.066525
 kc_slice,synth_cells,4768
 kc_slice,timed_endpoints,8878
-kc_slice,wire_length_um,130298
+kc_slice,wire_length_um,116469
