@@ -7,7 +7,7 @@ Puku-KC Integration Notes
 ========
 
 Puku-KC is one slice of the key cache, placed eight times in the chip, once
-for each 800 Gb/s decrypt pipeline. It is a hard block of 264.384 x 132.3 um,
+for each 800 Gb/s decrypt pipeline. It is a hard block of 238.464 x 119.34 um,
 with a 2:1 outline whose long side runs east to west. Inside it, four copies
 of the key bank partition and one lookup/replay partition are placed. The
 ports and registers are specified in the Puku-KC Interface, and the
@@ -16,46 +16,90 @@ implementation in the Puku-KC Specification.
 The slice routes signals on M1 to M7 and uses M8 and M9 for its power grid
 alone. The chip routes no signal across the slice.
 
+The figures in these notes were measured on the base revision at the
+specified outline, the build of the run record Floorplan at the specified
+outline and of the sign-off runs recorded with it. Its views were
+written by ``make handoff`` and timed flat by ``make flat-timing``.
+
 =================
 2. Hand-off Views
 =================
 
-The views in the following table are delivered for each revision: the base
-design, ECO 1 (group-flag match in the key bank) and ECO 2 (sticky
-multiple-hit flag in the top).
+``make handoff`` writes the views of each revision to ``build/handoff/base``
+and ``build/handoff/eco``, with the logs of every session under
+``build/handoff/logs``. The base revision is the frozen design. The ECO
+revision holds ECO 1 (group-flag match in the key bank) and ECO 2 (sticky
+multiple-hit flag in the top) together, and is written once its layouts are
+built. Every view of a revision comes from that revision's final layouts.
 
-=================  ===================  ==================================================
-View               Levels               Content
-=================  ===================  ==================================================
-GDS                slice                merged layout with the partitions and macros
-LEF                slice, bank, lookup  abstract with pins, obstructions and supply pins
-Liberty            slice, bank, lookup  timing model at the slow, fast and typical corners
-netlist            slice, bank, lookup  Verilog after routing, with scan stitched
-SPEF               slice, bank, lookup  parasitics at each corner
-SDC                slice                constraints of the functional and shift modes
-=================  ===================  ==================================================
+The files of one revision are listed in the following table.
 
-The macros, the pins and the clock tree are the same in all three revisions.
-The corners are SS at 0.63 V and 100 C, FF at 0.77 V and 0 C, and TT at
-0.7 V and 25 C. The timing models are written without a driving cell on the
-clock ports, so that the chip's clock drivers are not counted twice.
+==============================  ==============  ===================  =================================================
+File                            Level           Corner or mode       Content
+==============================  ==============  ===================  =================================================
+``gds/kc_slice.gds``            slice           none                 merged layout with the partitions and every cell
+``lef/kc_slice.lef``            slice           none                 abstract with signal and supply pins, every layer
+                                                                     from M1 to M9 closed over the outline
+``lef/kc_bank.lef``,            partitions      none                 abstracts, for flat work on the slice
+``lef/kc_lookup.lef``
+``lib/kc_slice_CORNER.lib``     slice           slow, typical, fast  timing model, with the clock tree's latency
+``lib/kc_bank_CORNER.lib``,     partitions      slow, typical, fast  timing models, as the slice was signed off with
+``lib/kc_lookup_CORNER.lib``
+``netlist/kc_slice.v``          slice           none                 Verilog after routing and fill, scan stitched,
+                                                                     partitions instantiated by module name
+``netlist/kc_bank.v``,          partitions      none                 Verilog after routing and fill, scan stitched
+``netlist/kc_lookup.v``
+``spef/LEVEL_CORNER.spef``      each level      slow, typical, fast  extracted parasitics of the level's own wires
+``sdc/kc_slice.func.sdc``       slice           func                 constraints of the functional mode
+``sdc/kc_slice.shift.sdc``      slice           shift                constraints of the scan shift mode
+``SOURCE``, ``SHA256SUMS``      revision        none                 commit that wrote the views, with any changed
+                                                                     files, and a checksum of each file
+==============================  ==============  ===================  =================================================
+
+The corners are SS at 0.63 V and 100 C (slow), TT at 0.7 V and 25 C
+(typical), and FF at 0.77 V and 0 C (fast). Each timing model is written in
+a session with only its own corner loaded, from a copy of the functional
+constraints without driving cells, so that the chip's own drivers are not
+counted twice. The models leave out the exceptions that name an end point,
+the bounds of the clock-domain crossings among them, which can only make a
+model tighter than the layout.
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+hold the same parasitics. For flat timing the three netlists are read and
+``kc_slice`` is linked, then the slice's SPEF is read at the top and each
+partition's with ``-path`` for every copy (``u_bank0`` to ``u_bank3`` and
+``u_lookup``).
+
+The SDC files are the slice's constraints as the timer holds them in each
+sign-off mode, with the case analysis of the mode and the port budgets
+counted from one named register of the slice (section 4). That register
+was chosen at the slow corner.
+
+The two memory macros of the kit (``fakeram7_128x64`` and
+``fakeregfile_128x64``) have no layout, and their cells stay empty in the
+GDS. The chip must place the real memories' layout in those cells.
 
 =======
 3. Pins
 =======
 
-The pins are grouped by edge as in the following table.
+The pins are grouped by edge as in the following table. Positions are
+measured from the lower left corner of the outline, along the edge.
 
-======  =====  ===================================================  ==================================
+======  =====  ===================================================  ==========================================
 Edge    Layer  Ports                                                Position
-======  =====  ===================================================  ==================================
-west    M4     ``lkp_req_*``, ``lkp_rsp_*``, ``lkp_ready``          middle 48 um of the west edge,
-                                                                    149 pins
-south   M5     ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``,    one group, in this order
-               ``ring_in_*``, ``ring_out_*``
-north   M5     ``scan_en``, ``test_mode``, ``scan_in``,             north strip
-               ``scan_out``
-======  =====  ===================================================  ==================================
+======  =====  ===================================================  ==========================================
+west    M4     ``lkp_req_*``, ``lkp_rsp_*``, ``lkp_ready``          149 pins, y = 50.55 to 64.76 um
+south   M5     ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``,    38 pins, x = 56.87 to 102.18 um,
+               ``ring_in_*``, ``ring_out_*``                        ``clk`` at 74.92 um
+north   M5     ``scan_en``, ``test_mode``, ``scan_in``,             56 pins in four groups, x = 2.05 to
+               ``scan_out``                                         218.24 um
+======  =====  ===================================================  ==========================================
+
+Every signal pin is a 0.024 x 0.084 um shape at the outline, on the track
+grid of its layer. The supply pins are the M9 straps, 1.6 um wide and
+running north to south over the whole height: VDD at x = 5.2 + 8k um (29
+straps) and VSS at x = 1.2 + 8k um (30 straps).
 
 =========
 4. Clocks
@@ -70,24 +114,51 @@ clk         1.2 GHz      100 MHz         setup uncertainty 25 ps, hold 10 ps
 ring_clk    250 MHz      100 MHz         asynchronous to clk, same uncertainties
 ==========  ===========  ==============  =======================================================
 
-The port budgets are 540 ps outside for the lookup interface and 1.6 ns for
-the ring, both for inputs and outputs. They count from the mean clock arrival
-at the slice's port registers, which lie on the slice's balanced tree. The
-chip must therefore balance the decrypt pipeline's interface registers to the
-slice's mean insertion delay of ``clk``, and the ring neighbours to that of
-``ring_clk``, or take the difference out of the outside budget. The arrivals
-are given in the following table.
+The port budgets are given in the following table. They count from the mean
+clock arrival at the slice's registers, which lie on the slice's balanced
+tree.
 
-==================================  ===============  ==============  ==============
-Port registers                      Limit            Slow corner     Fast corner
-==================================  ===============  ==============  ==============
-lookup interface, mean insertion                     to be measured  to be measured
+==========================  ========  =========  =========  ==========================
+Ports                       Clock     Outside    Inside     Mode
+==========================  ========  =========  =========  ==========================
+``lkp_req_*`` inputs        clk       540 ps     268.3 ps   func
+``lkp_rsp_*``,              clk       540 ps     268.3 ps   func
+``lkp_ready`` outputs
+``ring_in_*``,              ring_clk  1.6 ns     2.375 ns   func
+``ring_out_*``
+``scan_in``, ``scan_out``   clk       208.3 ps   600.0 ps   func
+(chains 0 to 25)
+``scan_en``, ``test_mode``  clk       208.3 ps   600.0 ps   func, held at 0
+``scan_in[26]``             ring_clk  1.0 ns     2.975 ns   func
+``scan_out[26]``            ring_clk  2.0 ns     1.975 ns   func
+``scan_in``, ``scan_out``   both      4.0 ns     5.975 ns   shift
+other ports                 both      3.0 ns     6.975 ns   shift
+==========================  ========  =========  =========  ==========================
+
+The chip must therefore clock the decrypt pipeline's interface registers at
+the slice's mean insertion delay of ``clk``, and the ring neighbours at that
+of ``ring_clk``, or take the difference out of the outside budget. The
+arrivals are given in the following table, taken by sign-off midway between
+the early and the late arrival with 5% OCV. The typical corner is given for
+information.
+
+==================================  ===============  ========  =========  ========
+Registers                           Limit            Slow      Typical    Fast
+==================================  ===============  ========  =========  ========
+slice registers, mean insertion                      246.5 ps  178.1 ps   140.7 ps
 delay of clk
-lookup interface, offset of each    5% of the        to be measured  to be measured
-register from the mean              period, 41.7 ps
-ring, mean insertion delay of                        to be measured  to be measured
-ring_clk
-==================================  ===============  ==============  ==============
+lookup port registers, largest      5% of the        11.2 ps   6.5 ps     4.4 ps
+offset from that mean               period, 41.7 ps
+slice registers, mean insertion                      95.9 ps   67.8 ps    52.8 ps
+delay of ring_clk
+==================================  ===============  ========  =========  ========
+
+The timing models carry the same trees as clock tree paths from the clock
+ports. With the flat timing of all levels, the base revision meets setup
+and hold in both modes at the slow and the fast corner, port paths
+included. The least margins are 42.0 ps of setup at the slow corner and
+12.0 ps of hold at the fast corner, both inside the lookup/replay
+partition.
 
 =========
 5. Resets
@@ -120,25 +191,23 @@ rows. A ring reset alone does not stop lookups.
 The slice has 27 scan chains, on ``scan_in[26:0]`` and ``scan_out[26:0]`` at
 the north edge. Chain 26 is clocked by ``ring_clk`` and the others by
 ``clk``. No chain mixes clocks and none holds more than 600 flip-flops. The
-bank chains hold 311 to 312 flip-flops and the top's 288 to 322, and the
-lengths of the lookup/replay chains are to be measured (Puku-KC
-Specification, section 11). In the shift mode ``scan_en`` and ``test_mode``
-are 1 and both clocks run at 100 MHz. The scan
-ports have 4.0 ns outside of the 10 ns shift period. ``test_mode`` connects
-the reset ports straight to the reset nets, so the chip's test controller
-holds ``rst_n`` and ``ring_rst_n`` high during shift and capture unless it
-tests the resets. In the functional mode ``scan_en`` and ``test_mode`` are
-tied to 0.
+bank chains hold 311 to 312 flip-flops, the lookup/replay chains 382 to 385
+and the top's 288 to 322. In the shift mode ``scan_en`` and ``test_mode``
+are 1 and both clocks run at 100 MHz. The scan ports have 4.0 ns outside of
+the 10 ns shift period. ``test_mode`` connects the reset ports straight to
+the reset nets, so the chip's test controller holds ``rst_n`` and
+``ring_rst_n`` high during shift and capture unless it tests the resets. In
+the functional mode ``scan_en`` and ``test_mode`` are tied to 0.
 
 ========
 7. Power
 ========
 
-The slice has one supply, VDD, and one ground, VSS. Its top grid has straps on
-M7, M8 and M9 and is fed from the chip's bumps on M9. The grid of the slice is
-designed for the bump array assumed in the following table. If the chip's
-bumps are sparser over the slice, the static IR-drop analysis must be run
-again.
+The slice has one supply, VDD, and one ground, VSS. Its top grid has straps
+on M7, M8 and M9 and is fed from the chip's bumps on M9. The grid of the
+slice is designed for the bump array assumed in the following table. If the
+chip's bumps are sparser over the slice, the static IR-drop analysis must be
+run again.
 
 =====================================  ===================================================
 Assumption                             Value
@@ -146,23 +215,48 @@ Assumption                             Value
 bump pad                               about 16 um wide, on M9
 pitch on each rail                     at most 50 um
 VDD and VSS arrays                     offset by 25 um east to west
-pads over the outline                  15 per rail (5 columns, 3 rows)
+pads over the outline                  15 for VDD (5 columns), 12 for VSS (4 columns),
+                                       in 3 rows
 =====================================  ===================================================
 
 The static IR drop of the slice is held within 3% of the supply, 0.5% inside
-each partition and 2.5% in the top grid. The chip's drop down to the bumps
-comes on top of this. The power of the slice at the worst-case frame
-rate is to be measured from the workload run, and the macros alone take
-64 mW.
+each partition and 2.5% in the top grid. The base revision drops 1.89% in the
+top grid, 0.37% in a bank and 0.12% in the lookup/replay partition. The
+chip's drop down to the bumps comes on top of this.
+
+The power of the slice at the worst-case frame rate is given in the
+following table. It was measured by sign-off at the typical corner over the
+workload run of the testbench, in which a lookup arrives in every cycle.
+
+==================================  ==========
+Part                                Power
+==================================  ==========
+slice in all                        83.8 mW
+four key banks                      74.4 mW
+lookup/replay partition             4.6 mW
+top cells and clock tree            4.8 mW
+==================================  ==========
+
+Each bank counts 16 mW for its six macros (2 mW for each single-port and
+3 mW for each 1R1W macro) and 2.6 mW for its cells, and the lookup/replay
+partition counts the power of its own run. Only the top's cells are
+simulated at the slice, and without cell delays, so glitch power is left
+out.
 
 ============
 8. Estimates
 ============
 
-The following figures rest on assumptions and are estimates:
+The kit's memory macros have only a typical timing view. At the slow and
+fast corners they are timed with that view and a 10% derate, so the
+following rest on it and are estimates:
 
-* The timing figures that involve the SRAM macros, including the slice's and
-  the partitions' timing models. The macros have only a typical timing view,
-  and they are timed with a 10% derate at the slow and fast corners.
-* The IR drop, which takes 2 mW for each single-port macro and 3 mW for each
-  1R1W macro.
+* The slice's internal slack, and every timing figure of the partitions.
+  No path from a slice port reaches a macro without a register in between,
+  so the port arcs of the slice's timing model do not pass through a macro.
+* The key bank's timing models, whose write-back inputs (``wb_*``) end at
+  macro pins.
+
+The power and the IR drop rest on the specified macro power of 2 mW for each
+single-port and 3 mW for each 1R1W macro, not on a model of the macros, and
+are estimates too.
