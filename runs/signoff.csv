@@ -13,6 +13,20 @@ kc_bank,setup_slack_ns,0.056235
 kc_bank,synth_cells,3948
 kc_bank,timed_endpoints,6132
 kc_bank,wire_length_um,39557.4
+kc_bank-eco1,bench_latency_cycles,12
+kc_bank-eco1,bench_lookups_per_kcycle,1000
+kc_bank-eco1,cell_area_um2,916.12
+kc_bank-eco1,core_area_um2,3603.99
+kc_bank-eco1,die_area_um2,3744.65
+kc_bank-eco1,excepted_endpoints,0
+kc_bank-eco1,exceptions,2
+kc_bank-eco1,hold_slack_ns,0.013148
+kc_bank-eco1,period_ns,0.8333
+kc_bank-eco1,power_mw,51.7465
+kc_bank-eco1,setup_slack_ns,0.056193
+kc_bank-eco1,synth_cells,3969
+kc_bank-eco1,timed_endpoints,6152
+kc_bank-eco1,wire_length_um,39771.8
 kc_lookup,bench_latency_cycles,12
 kc_lookup,bench_lookups_per_kcycle,1000
 kc_lookup,cell_area_um2,1372.26

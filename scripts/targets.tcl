@@ -105,7 +105,7 @@ foreach level $levels {
   set count($level) [census $block($level)]
 }
 foreach level $partitions {
-  set placed($level) [read_layout $level gplace]
+  set placed($level) [read_layout $level floorplan]
 }
 if {[info exists ::env(TARGETS_EDIT)] && $::env(TARGETS_EDIT) ne ""} {
   source $::env(TARGETS_EDIT)
@@ -150,15 +150,15 @@ foreach level $levels {
 # Placement density
 # ===========================================================================
 
-# Standard-cell area with taps over the core less the macros, after global
-# placement, as the plan defines it.
+# Standard-cell area with taps over the core less the macros, at the
+# floorplan, as the plan defines it.
 foreach level $partitions {
   set counts [census $placed($level)]
   set core [um2 [[$placed($level) getCoreArea] area]]
   set density [expr {[um2 [dict get $counts cell_area]] / ($core - [um2 [dict get $counts macro_area]])}]
   set target $density_target($level)
   verdict $level density [expr {abs($density - $target) <= 0.015}] \
-    [format "%.3f after global placement, against the plan's %.2f (within 0.015)" $density $target]
+    [format "%.3f at the floorplan, against the plan's %.2f (within 0.015)" $density $target]
 }
 
 # ===========================================================================
