@@ -267,12 +267,24 @@ model:
 	@command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	$(MAKE) -C model model
 
+# The late changes: ECO 1 on the key bank, ECO 2 on the top that takes the
+# ECO 1 banks (the ECO revision), and ECO 2 alone on the base top. Their
+# builds run the equivalence proof, the instance count and the scan shift.
+ECO_BUILDS  := kc_bank-eco1 kc_slice-eco12 kc_slice-eco2
+ECO_CONFIGS := kc_bank.eco1 kc_slice.eco12 kc_slice.eco2
+
 signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb) $(foreach level,$(VIEW_LEVELS),$(BUILD)/$(level)/$(level).lef)
 	failed=""; \
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run -j $(THREADS) signoff/$$level.toml --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	for build in $(ECO_BUILDS); do \
+	  $(MAKE) $$build || failed="$$failed $$build"; \
+	done; \
+	for config in $(ECO_CONFIGS); do \
+	  $(SIGNOFF) run -j $(THREADS) signoff/$$config.toml --out $(BUILD)/signoff/$${config/./-} || failed="$$failed $$config"; \
+	done; \
 	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
 
 # ===========================================================================
@@ -338,3 +350,4 @@ handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 	@$(if $(filter eco,$(HANDOFF_REVISIONS)),true,echo "handoff: ECO revision left out, $(HANDOFF_ECO_SLICE)/final.odb is not built")
 
 include scripts/checks.mk
+include eco/eco.mk

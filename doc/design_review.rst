@@ -15,7 +15,8 @@ F6 come from a review of the floorplan at the specified outline (Puku-KC
 Specification, section 7), by a reviewer who had only the requirements and
 that section, at its first sizing of 152 rows and 1,653 sites. Cases E1 to
 E4 are hazards of ECO 1 (Puku-KC Specification, section 12.1), worked
-through when the change was designed. The plan was
+through when the change was designed, and cases E5 to E8 are those of ECO 2
+(section 12.2). The plan was
 changed for each fault, and the Puku-KC Specification and the Puku-KC
 Interface state the result. The last column names the testbench runs, the
 models, the floorplan check (the script in CI that holds the placed design to
@@ -324,3 +325,39 @@ The findings and cases are listed in the following table.
        bypass.
      - ``flag`` (frames of the old and the new flag 1 to 8 slots behind the
        rekey, and across a rekey to a key of the other flag)
+   * - E5
+     - A clear racing a new set. If CLEAR_ERRORS won over a multiple hit in
+       the same cycle, the flag would read clear while the address is still
+       stored twice.
+     - moderate
+     - The hit wins, as an error does over the clear of its ERRORS bit.
+     - ``multi_hit`` (a tag error and a multiple hit set ERRORS bit 0 and
+       the flag at one edge, swept over 24 offsets around the clear, and
+       both must read alike)
+   * - E6
+     - A flag set in ``clk`` and read in ``ring_clk``, and a mask written in
+       ``ring_clk`` and used in ``clk``, would cross without a synchroniser.
+     - serious
+     - Each crosses as a level through ``kc_sync``, and the revision's
+       sign-off configuration lists both. That takes four flip-flops beyond
+       the estimate of three.
+     - sign-off ``crossings``, ``multi_hit`` (reads around mask writes)
+   * - E7
+     - A bank that returns ECC beside one that holds the address would set
+       the flag on a single hit, and one that returns FLAG_MISMATCH in the
+       ECO 1 banks would not count.
+     - moderate
+     - A bank counts when its code is neither MISS nor ECC.
+     - ``multi_hit`` (a lookup that finds one copy beside an uncorrectable
+       one, copies in every pair of banks), ``multi_hit`` of ``eco12``,
+       ``workload`` (flag clear after single hits)
+   * - E8
+     - Each reset alone must leave the flag and the mask defined, also for
+       a read right after it.
+     - moderate
+     - The core reset clears the flag and keeps the mask, and the ring reset
+       clears the mask and keeps the flag. The flag's clear reaches the ring
+       side within the minimum length of ``rst_n``.
+     - ``multi_hit`` (each reset alone in mid-traffic, a read in the first
+       ring cycle after the core reset and right after the first ENUM after
+       the ring reset)

@@ -33,8 +33,8 @@ lkp_req_valid     in   1      clk       west   a request is on the ports
 lkp_req_addr      in   48     clk       west   transmitter address
 lkp_req_key_id    in   2      clk       west   key ID
 lkp_req_pn        in   48     clk       west   packet number
-lkp_req_group     in   1      clk       west   1 for a group-addressed frame, not used in
-                                               the base design
+lkp_req_group     in   1      clk       west   1 for a group-addressed frame, compared with
+                                               the slot flag in the ECO 1 revision
 lkp_req_tag       in   16     clk       west   returned with the response
 lkp_rsp_valid     out  1      clk       west   a response is on the ports
 lkp_rsp_hit       out  1      clk       west   a slot was found (ACCEPT or REPLAY)
@@ -85,17 +85,19 @@ effect and falls when a DISABLE command takes effect or the core is reset.
 
 The drop reasons are listed in the following table.
 
-====  =========  ===  ================  ===============================================
-Code  Name       Hit  Key-store addr.   Meaning
-====  =========  ===  ================  ===============================================
-0     ACCEPT     1    slot used         slot found, packet number above its counter
-1     MISS       0    0                 no readable entry holds the address
-2     NO_KEY     0    0                 the entry has no live slot with the key ID
-3     REPLAY     1    slot used         packet number at or below the slot counter
-4     ECC        0    0                 an uncorrectable word decided the result
-5     NOT_READY  0    0                 table disabled, sweeping or in reset
-6, 7  spare      0    0                 reserved for a later change
-====  =========  ===  ================  ===============================================
+====  =============  ===  ================  =============================================
+Code  Name           Hit  Key-store addr.   Meaning
+====  =============  ===  ================  =============================================
+0     ACCEPT         1    slot used         slot found, packet number above its counter
+1     MISS           0    0                 no readable entry holds the address
+2     NO_KEY         0    0                 the entry has no live slot with the key ID
+3     REPLAY         1    slot used         packet number at or below the slot counter
+4     ECC            0    0                 an uncorrectable word decided the result
+5     NOT_READY      0    0                 table disabled, sweeping or in reset
+6     FLAG_MISMATCH  0    0                 the slot's flag differs from the group bit
+                                            (ECO 1 revision only)
+7     spare          0    0                 reserved for a later change
+====  =============  ===  ================  =============================================
 
 A request that is looked up gets its result by the following rules, applied
 in order.
@@ -109,24 +111,29 @@ in order.
    ``lkp_req_key_id``. If no live slot has it, the result is NO_KEY. Both
    slots can have it only after an undetected error, and which is used is
    then not specified.
-3. The slot's counter is the value written by the newest accepted frame or
+3. ECO 1 revision only: if the slot's flag (1 for a group key) differs from
+   ``lkp_req_group``, the result is FLAG_MISMATCH. The counter is neither
+   used nor changed, and no promotion is requested.
+4. The slot's counter is the value written by the newest accepted frame or
    install on that slot that came before the request, and otherwise the value
    in memory. If the value in memory is used and its word is uncorrectable,
    the result is ECC.
-4. If the packet number is above the counter, compared as unsigned 48-bit
+5. If the packet number is above the counter, compared as unsigned 48-bit
    numbers, the result is ACCEPT and the counter becomes the packet number.
    Otherwise the result is REPLAY and the counter is unchanged.
-5. If no entry is found and a tag word read for the request in any bank or way
+6. If no entry is found and a tag word read for the request in any bank or way
    is uncorrectable, the result is ECC.
-6. Otherwise the result is MISS.
+7. Otherwise the result is MISS.
 
 Each later request sees the counter updates of the requests before it, at
 any spacing, including the next cycle. The initial counter of a slot is set
 by the INSERT command, so a frame is accepted only if its packet number
-exceeds that value. ``lkp_req_group`` and the slot flags are stored but not
-compared in the base design, and the banks return codes 6 and 7 only after
-ECO 1, as the result of a found entry. An ACCEPT on a slot in state NEW raises
-a promotion request (section 6.3).
+exceeds that value. In the base design ``lkp_req_group`` and the slot flags
+are stored but not compared, and code 6 is never given. In the ECO 1
+revision the flag is compared after a single-bit error in the tag word has
+been corrected, and only for lookups, so an INSERT finds its entry whatever
+the flag of the command. An ACCEPT on a slot in state NEW raises a promotion
+request (section 6.3).
 
 =============================
 5. Hash and Key-Store Address
@@ -314,7 +321,7 @@ Address    Name          Access  Content
                                  10:0
 0x0A       ERRORS        R       sticky error flags
 0x0B       NODE          R       node address and enumeration
-0x0C       spare         R       zero, reserved for a later change
+0x0C       spare         R       zero, MULTI_HIT in the ECO 2 revision (8.1)
 0x0D       spare         R       zero
 =========  ============  ======  ===============================================
 
@@ -378,6 +385,57 @@ The other bits are zero.
 KEY_ADDR is written with each new status. It holds the slot named in
 section 6.2 after an INSERT with status OK, the entry's slot 0 after a DELETE
 with status OK, and zero after any other status.
+
+8.1 MULTI_HIT, ECO 2 Revision
+-----------------------------
+
+In the ECO 2 revision address 0x0C holds MULTI_HIT, a sticky flag that
+records a lookup or probe for which two or more banks found the address.
+That happens only when an address is stored twice, for example after an
+undetected error in a tag word. The base design reads 0x0C as zero. The
+fields are given in the following table.
+
+=====  =====  ======  =====================================================
+Bits   Name   Access  Content
+=====  =====  ======  =====================================================
+0      FLAG   R       a multiple hit was seen while MASK was 0
+1      MASK   RW      1 stops multiple hits from setting FLAG
+15:2          R       zero
+=====  =====  ======  =====================================================
+
+FLAG follows the rules below.
+
+1. A bank finds the address when its result is neither MISS nor ECC, so an
+   entry without a live slot of the key ID counts, and in a revision with
+   ECO 1 so does one with the other flag. FLAG is set by a lookup that is
+   looked up (``lkp_ready`` 1) and by the probe of an INSERT, a DELETE or a
+   promotion, when two or more banks find the address. NOT_READY requests
+   read no bank. Two ways of one bank that hold the address are not seen,
+   because a bank returns one way.
+2. MASK stops new multiple hits from setting FLAG, and does not clear it.
+3. CLEAR_ERRORS clears FLAG with the ERRORS bits, and a core reset clears
+   it. A multiple hit in the cycle of the clear leaves FLAG set.
+4. A write changes MASK alone, and bit 0 of its data word is ignored.
+5. FLAG is a core-domain bit read through a synchroniser, so a read shows a
+   change up to three ``ring_clk`` cycles late. A MASK write takes effect in
+   the core up to three ``clk`` cycles after the edge that takes its data
+   word, and a multiple hit in that time may or may not set FLAG.
+
+The reset values are given in the following table.
+
+=====  ===========  ================  ====
+Field  rst_n alone  ring_rst_n alone  both
+=====  ===========  ================  ====
+FLAG   0            kept              0
+MASK   kept         0                 0
+=====  ===========  ================  ====
+
+FLAG reads 0 from two ``clk`` and three ``ring_clk`` cycles after ``rst_n``
+falls (13.7 ns), which lies within the minimum length of ``rst_n``. A READ
+whose data word is taken in the first ``ring_clk`` cycle after the core reset
+therefore returns FLAG at 0 and MASK as it was. After a ring reset the node
+needs an ENUM, and the first READ of MULTI_HIT behind it returns MASK at 0
+and FLAG as it was.
 
 ===========
 9. Commands
@@ -538,6 +596,10 @@ change all later frames see it.
    * - Frames on different slots of one entry, or on different entries of one
        bucket
      - Independent.
+   * - A FLAG_MISMATCH frame and frames on its slot, at any spacing (ECO 1
+       revision)
+     - The FLAG_MISMATCH frame changes nothing. The frames behind it compare
+       with the counter as the frames before it left it.
    * - A frame and an INSERT, rekey, DELETE or promotion on its entry
      - The frame sees the entry before or after the change (order free).
        A frame that sees the old entry and is accepted on the slot that the
@@ -595,3 +657,12 @@ change all later frames see it.
      - Accepted at P+3 and answered with NOT_READY.
    * - A ring word in the first cycle after the ring reset
      - Taken at Q+2 as a header.
+   * - A multiple hit and CLEAR_ERRORS in the same cycle (ECO 2 revision)
+     - FLAG stays set (section 8.1).
+   * - A multiple hit and a write that changes MASK (ECO 2 revision)
+     - A hit within three ``clk`` cycles of the edge that takes the data
+       word meets either value of MASK (order free). Later hits meet the new
+       value.
+   * - A multiple hit and a read of MULTI_HIT (ECO 2 revision)
+     - A hit up to three ``ring_clk`` cycles before the edge that takes the
+       data word may or may not show in the value read.

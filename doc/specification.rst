@@ -965,12 +965,239 @@ multiple-hit flag and its mask in the top, read over the ring at the spare
 address 0x0C. The four bank results are therefore visible in the top at
 cycle 7, and the ring read path has a spare input that reads zero.
 
-ECO 1 needs the request's group bit beside the slot flags in cycle 5 of the
-bank. The bank does not carry it through its pipeline today, because an
-unread register would be removed by synthesis, so the change adds three
-pipeline flip-flops for the group bit and two for the result, beside about
-30 gates. That is about 0.1% of the bank's placed instances, within the 1%
-that a late change may add.
+Each late change is a revision of its own. The base RTL, bench and flow
+scripts stay as they are, so the base design is rebuilt and delivered
+unchanged. A revision's RTL and bench changes are patches that make applies
+to a copy of ``rtl/`` and ``tb/`` in the build folder, and its layout is an
+edit of the base level's routed database by a script of its own. The
+revision has its own sign-off configuration with the base level's limits.
+
+12.1 ECO 1, Group-Flag Match
+----------------------------
+
+In the ECO 1 revision a lookup whose address and key ID find a live slot
+takes drop reason FLAG_MISMATCH (code 6) when the slot's flag differs from
+``lkp_req_group`` (Puku-KC Interface, section 4). The revision awaits the
+customer's security approval, so the base design, without the match, stays
+the one delivered until then. The change lies in the bank alone. The
+lookup/replay unit already passes code 6 through as a drop reason and treats
+it like NO_KEY, so such a frame writes no counter, enters no update-table
+entry and raises no promotion.
+
+The request's group bit travels with the request from the bank's input
+registers to cycle 5. There each way compares the corrected flag of the slot
+that matches the key ID with it, and the result is registered at E6 with the
+other compare results. In cycle 6 a lookup whose found way has the flag
+missed takes code 6 before the ACCEPT and NO_KEY decision. Probes are not
+judged, because an INSERT that rekeys a slot with the other flag must still
+find its entry, or it would store the address a second time. The registers
+that the change adds are listed in the following table. Each joins the clock
+leaf of the registers of its stage, and the scan chain link nearest to it.
+
+==================  =======  ================================  ==========================
+Register            Loaded   Content                           Clock leaf of
+==================  =======  ================================  ==========================
+s3_group            E3       ``req_group``                     ``s3_key_id``, ungated
+s4_group            E4       ``s3_group``                      ``s4_key_id``, ungated
+s5_group            E5       ``s4_group``                      ``s5_key_id``, ungated
+s6_flag_miss[1:0]   E6       key ID matched in the way, flag   ``s6_slot_match``, behind
+                             differs from the group bit        the stage-6 tag gate
+==================  =======  ================================  ==========================
+
+The revision is built by ``make kc_bank-eco1``. The patched bank is
+synthesized with the base's script and settings, and the edit reads the
+base's final database and writes its own final database, DEF, netlist, GDS
+and parasitics, and the bank's abstract and timing views at each corner. The
+edit finds every object by name. It takes the names of the new registers
+from the revision's synthesized netlist, joins each to the clock net and scan
+enable of a register of its stage, writes the 14 gates of the match, places
+each new cell at the mean of its neighbours and legalises only the new cells,
+with the others locked. It then breaks the chain link nearest to each new
+flip-flop, mends the new ends that fall under the level's hold margin with
+buffers, stops on a setup miss or on a failing end outside the new logic,
+and routes again only the nets whose pins changed. The edited netlist is
+proved equivalent to the patched RTL by the equivalence checker, and the
+revision's bench adds the run ``flag`` to the base's runs. The targets of the
+revision are given in the following table.
+
+=======================  ==============================================================
+Target                   Result
+=======================  ==============================================================
+kc_bank-eco1-synth       patched bank synthesized with the base's script and settings
+kc_bank-eco1-final       edited layout, netlist, GDS and parasitics
+kc_bank-eco1-views       abstract and timing views of the edited bank
+kc_bank-eco1-equiv       edited netlist against the patched RTL
+kc_bank-eco1-count       cells added, removed, moved and resized, at most 1% of the
+                         base level's placed instances
+kc_bank-eco1-scan        shift through every chain of the edited netlist
+eco1-bench               every run of the revision's bench on the patched RTL
+kc_bank-eco1             all of the above but the bench
+=======================  ==============================================================
+
+The edit was run on the final bank layouts of the present floorplan and of
+the previous one (104.0 x 48.33 um), with the figures in the following
+table. Slack is that of sign-off on the extracted final layout, and that at
+the data inputs of the new registers comes from the router's timer.
+
+=================================  =========================  =========================
+Figure                             Present floorplan          Previous floorplan
+=================================  =========================  =========================
+base placed instances              6,411                      7,139
+cells added                        24                         24
+cells removed, moved, resized      0, 0, 0                    0, 0, 0
+share of placed instances          0.37%, against 1%          0.34%, against 1%
+nets routed again                  50                         49
+router violations                  0                          0
+setup slack, SS                    56.2 ps                    36.4 ps
+setup slack, new data inputs       190.6 ps or more           159.9 ps or more
+hold slack, FF                     13.1 ps                    13.6 ps
+hold slack, new data inputs        25.2 ps or more            21.0 ps or more
+scan chains (flip-flops)           312, 315, 314, 311         313, 314, 314, 311
+equivalence with the patched RTL   equivalent                 equivalent
+=================================  =========================  =========================
+
+The 24 cells are the five flip-flops, the 14 gates and five hold buffers,
+four on the group bit's way from its port to s3_group and one on the scan
+input of a new flip-flop. The port's minimum input delay of 0 ps left that
+register 30 to 41 ps short of hold on the global routes. The revision's
+bench passes all 11 runs, covers every line and branch of the RTL and
+catches 28 of 30 mutants and 20 of 20 in control logic.
+
+A whole sign-off of the revision ran on the previous floorplan. It passed
+every check but the die-area goal of the present floorplan (3,850 um2),
+which that bank's 5,026.5 um2 misses as the base layout of that floorplan
+does, and the record, which has no row for the revision yet. On the present
+floorplan the checks frozen, equiv, routing, slack and clocks pass, and the
+rest of sign-off is to be run. The lock check was run on neither.
+
+12.2 ECO 2, Multiple-Hit Flag
+-----------------------------
+
+In the ECO 2 revision the top records a lookup or probe for which two or
+more banks found the address, in the sticky flag of the ring register
+MULTI_HIT at 0x0C, with a mask written over the ring (Puku-KC Interface,
+section 8.1). The change lies in the top alone, in the install engine, the
+ring node, the handshake unit and their wiring. The partitions, the top's
+ports and its clock tree stay as they are.
+
+The install engine taps the four bank results, which the banks register at
+E7 on their way to the lookup/replay partition. A bank counts when its
+result is valid and its code is neither MISS nor ECC, which is code bit 1 or
+equal bits 2 and 0, so the FLAG_MISMATCH code of ECO 1 counts too. Two or
+more banks set the flag register at E8, three edges before the ERRORS bits
+of the same operation are set at E11. CLEAR_ERRORS clears the flag in the
+cycle that clears the ERRORS bits, and a hit in that cycle keeps it set, as
+an error keeps its bit. The core reset clears it through the top's copy of
+the distributed reset. The mask register stands among the ring node's
+command registers and is cleared by the ring reset. The registers that the
+change adds are listed in the following table.
+
+===================================  ========  ========  ==================================
+Register                             Clock     Reset     Clock leaf and chain of
+===================================  ========  ========  ==================================
+u_install.multi_hit_q                clk       core      u_install.errors_q[0]
+u_ring_node.multi_hit_mask_q         ring_clk  ring      u_ring_node.frame_reg_q[2]
+u_ring_sync.u_sync_multi_hit         ring_clk  none      the core-level synchroniser, no
+(two stages)                                             chain
+u_ring_sync.u_sync_multi_hit_mask    clk       none      the command-request synchroniser,
+(two stages)                                             no chain
+===================================  ========  ========  ==================================
+
+The flag and the mask each cross as a level through ``kc_sync``, the scheme of
+the core levels and the handshake requests (section 6.2), with the same
+bound of one ``clk`` period into the first stage. The flag register drives
+its first stage directly and needs no copy beside it, because nothing else
+reads it across the domains. The clear needs no crossing of its own, because
+CLEAR_ERRORS reaches the core through the command handshake. The customer's
+estimate of three flip-flops leaves the crossings out. The flag is set in
+``clk`` and read in ``ring_clk``, and the mask is written in ``ring_clk``
+and used in ``clk``, so each takes the two stages that every level of the
+base takes, and the change has six flip-flops and 38 gates. The core reset
+clears the flag by the second ``clk`` edge after ``rst_n`` falls, and the
+ring side sees it within three ``ring_clk`` cycles more, 13.7 ns in all,
+which the 16 ns minimum of ``rst_n`` covers (section 6.3).
+
+The revision is built by ``make kc_slice-eco2``, and with the ECO 1 banks by
+``make kc_slice-eco12``, which applies the patches of both revisions in
+order. The patched top is synthesized with the base's script and settings,
+and the edit reads the base top's final database and writes its own final
+database, DEF, netlist, GDS and parasitics. The edit finds every object by
+name: registers by their synthesized names, the bank results by the
+partitions' pins and the ring inputs by their port buffers. It takes the
+names of the new registers from the revision's synthesized netlist and stops
+if that netlist adds any other. The 38 gates are written out in the script.
+Each new cell is placed beside a named register or pin, fill is taken out
+only around it, and only the new cells are legalised, with the others
+locked. Each new flip-flop takes the clock leaf of the register beside it.
+The two scan flip-flops enter that register's chain just ahead of it, and
+the synchroniser stages stay plain flip-flops off the chains, as in the
+base. The flag takes the core reset after the buffer that follows the top's
+reset register where there is one, because that register's output lies on
+the slowest reset paths. Repair may change only new cells and nets, and the
+edit stops on a router violation or a setup or hold miss at the new
+registers. The edited netlist is proved equivalent to the patched RTL by the
+equivalence checker, which needs both clocks named for the top. The
+revision's bench adds the run ``multi_hit`` to the base's runs, and
+``eco12`` runs those of both revisions. The ``eco12`` edit is the same, with
+the timing views and GDS of the ECO 1 banks. The targets are given in the
+following table, and each has its ``eco12`` twin.
+
+=======================  ==============================================================
+Target                   Result
+=======================  ==============================================================
+kc_slice-eco2-synth      patched top synthesized with the base's script and settings
+kc_slice-eco2-final      edited layout, netlist, GDS and parasitics
+kc_slice-eco2-equiv      edited netlist against the patched RTL
+kc_slice-eco2-count      cells added, removed, moved and resized, at most 1% of the
+                         base top's placed instances
+kc_slice-eco2-scan       shift through every chain of the edited netlist and the
+                         partitions' netlists
+eco2-bench               every run of the revision's bench on the patched RTL
+kc_slice-eco2            the equivalence, count and scan targets
+=======================  ==============================================================
+
+The edit ran through make on the top of the previous floorplan, and as a
+trial on the present floorplan's top, with the figures given in the
+following table. Timing is of the extracted final layout, and ``eco12``
+gives the same figures as ``eco2`` on the previous floorplan.
+
+=================================  =========================  =========================
+Figure                             present floorplan (trial)  previous floorplan
+=================================  =========================  =========================
+base placed instances              11,210                     12,409
+cells added                        46                         48
+cells removed, moved, resized      0, 0, 0                    0, 0, 0
+share of placed instances          0.41%, against 1%          0.39%, against 1%
+nets routed again                  97                         100
+router violations                  0                          0
+setup slack, SS                    64.8 ps, as the base       37.2 ps, base 37.7 ps
+setup slack, new registers         598.4 ps or more           481.4 ps or more
+hold slack, FF                     11.7 ps, base 13.8 ps      13.0 ps, as the base
+hold slack, new registers          20.3 ps or more            22.2 ps or more
+scan chains changed (flip-flops)   not run                    323 on clk, 289 on ring_clk
+equivalence with the patched RTL   equivalent                 equivalent
+=================================  =========================  =========================
+
+On the previous floorplan the 48 cells are the six flip-flops, the 38 gates,
+three hold buffers and a buffer on a long wire. The registers whose outputs
+the new gates load lose up to 22 ps of setup slack on their other paths,
+which had 42.5 ps or more. On the present floorplan the hold slack of the
+top falls to 11.7 ps on the scan link into ``u_install.op_code_q[2]``, an
+existing path of the base. The revision's bench passes all 11 runs, and
+``eco12`` passes all 12.
+
+A whole sign-off of each revision ran on the previous floorplan. ``eco2``
+passed every check but the record, which has no row for the revision yet.
+``eco12`` failed the record for the same reason and the levels check,
+because the ECO 1 bank's own run had failed its die-area goal and its
+record, and passed the rest. Both read 33.8 ps of setup slack at SS and
+12.9 ps of hold slack at FF, against the base's 38.2 and 13.7 ps, and the
+bench covers 99.4% of the lines and 98.1% of the branches and catches 30 of
+30 mutants and 18 of 20 in control logic, both survivors in base logic.
+The die-area goal of the present floorplan (29,100 um2) was not among those
+runs' limits, and the previous outline's 34,978 um2 misses it as its base
+does. The lock check was run on neither, and no sign-off ran on the
+present floorplan.
 
 ==============
 13. RTL Freeze

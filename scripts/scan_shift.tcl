@@ -5,11 +5,13 @@
 # tclsh scripts/scan_shift.tcl judge LEVEL      compare the shift log with it
 # SCAN_EDIT names a Tcl file that changes the level's netlist text before
 # it is traced and simulated, to damage a run on purpose, and SCAN_OUT then
-# keeps its files apart.
+# keeps its files apart. SCAN_FOLDER takes the level's netlist from another
+# build folder, such as that of a late change.
 
 lassign $argv step level
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
-set dir $build/checks/scan_shift/$level
+set folder [expr {[info exists ::env(SCAN_FOLDER)] ? $::env(SCAN_FOLDER) : $level}]
+set dir $build/checks/scan_shift/$folder
 if {[info exists ::env(SCAN_OUT)]} {
   set dir $::env(SCAN_OUT)
 }
@@ -218,14 +220,15 @@ if {$step eq "prepare"} {
   set files {}
   set modules [expr {$level eq "kc_slice" ? [list {*}$partitions kc_slice] : [list $level]}]
   foreach module $modules {
-    set stage [placed_stage $module]
-    set text [read_text $build/$module/$stage.v]
+    set source [expr {$module eq $level ? $folder : $module}]
+    set stage [placed_stage $source]
+    set text [read_text $build/$source/$stage.v]
     if {$module eq $level && [info exists ::env(SCAN_EDIT)] && $::env(SCAN_EDIT) ne ""} {
       source $::env(SCAN_EDIT)
     }
     write_text $dir/$module.v $text
     lappend files $dir/$module.v
-    puts "scan_shift: $module $stage.v"
+    puts "scan_shift: $source $stage.v"
     parse_netlist $module $text
   }
 
