@@ -1034,27 +1034,23 @@ eco1-bench               every run of the revision's bench on the patched RTL
 kc_bank-eco1             all of the above but the bench
 =======================  ==============================================================
 
-The edit was run on the final bank layouts of the present floorplan and of
-the previous one (104.0 x 48.33 um), with the figures in the following
-table. Slack is that of sign-off on the extracted final layout, and that at
-the data inputs of the new registers comes from the router's timer.
+The edit's figures in the sign-off run of both revisions are given in the
+following table. Slack is that of sign-off on the extracted final layout.
 
-=================================  =========================  =========================
-Figure                             Present floorplan          Previous floorplan
-=================================  =========================  =========================
-base placed instances              6,411                      7,139
-cells added                        24                         24
-cells removed, moved, resized      0, 0, 0                    0, 0, 0
-share of placed instances          0.37%, against 1%          0.34%, against 1%
-nets routed again                  50                         49
-router violations                  0                          0
-setup slack, SS                    56.2 ps                    36.4 ps
-setup slack, new data inputs       190.6 ps or more           159.9 ps or more
-hold slack, FF                     13.1 ps                    13.6 ps
-hold slack, new data inputs        25.2 ps or more            21.0 ps or more
-scan chains (flip-flops)           312, 315, 314, 311         313, 314, 314, 311
-equivalence with the patched RTL   equivalent                 equivalent
-=================================  =========================  =========================
+=================================  ==============================
+Figure                             ECO 1 bank
+=================================  ==============================
+base placed instances              6,411
+cells added                        24
+cells removed, moved, resized      0, 0, 0
+share of placed instances          0.37%, against 1%
+nets routed again                  55
+router violations                  0
+setup slack, SS                    56.2 ps, as the base
+hold slack, FF                     13.1 ps, as the base
+scan chains (flip-flops)           312, 315, 314, 311
+equivalence with the patched RTL   equivalent
+=================================  ==============================
 
 The 24 cells are the five flip-flops, the 14 gates and five hold buffers,
 four on the group bit's way from its port to s3_group and one on the scan
@@ -1063,12 +1059,9 @@ register 30 to 41 ps short of hold on the global routes. The revision's
 bench passes all 11 runs, covers every line and branch of the RTL and
 catches 28 of 30 mutants and 20 of 20 in control logic.
 
-A whole sign-off of the revision ran on the previous floorplan. It passed
-every check but the die-area goal of the present floorplan (3,850 um2),
-which that bank's 5,026.5 um2 misses as the base layout of that floorplan
-does, and the record, which has no row for the revision yet. On the present
-floorplan the checks frozen, equiv, routing, slack and clocks pass, and the
-rest of sign-off is to be run. The lock check was run on neither.
+The revision's whole sign-off passes, its frozen check included, in which
+ports, pins, pin order, outline, placement and clock tree are unchanged but
+for the five listed flip-flops on existing clock leaves.
 
 12.2 ECO 2, Multiple-Hit Flag
 -----------------------------

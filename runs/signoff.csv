@@ -56,3 +56,33 @@ kc_slice,setup_slack_ns,0.066525
 kc_slice,synth_cells,4768
 kc_slice,timed_endpoints,8878
 kc_slice,wire_length_um,116469
+kc_slice-eco12,bench_latency_cycles,12
+kc_slice-eco12,bench_lookups_per_kcycle,1000
+kc_slice-eco12,cell_area_um2,1236.66
+kc_slice-eco12,core_area_um2,28458.3
+kc_slice-eco12,die_area_um2,28458.3
+kc_slice-eco12,excepted_endpoints,602
+kc_slice-eco12,exceptions,14
+kc_slice-eco12,hold_slack_ns,0.012049
+kc_slice-eco12,max_delays_ns,0.8333
+kc_slice-eco12,period_ns,0.8333
+kc_slice-eco12,power_mw,83.8003
+kc_slice-eco12,setup_slack_ns,0.066335
+kc_slice-eco12,synth_cells,4815
+kc_slice-eco12,timed_endpoints,8903
+kc_slice-eco12,wire_length_um,117566
+kc_slice-eco2,bench_latency_cycles,12
+kc_slice-eco2,bench_lookups_per_kcycle,1000
+kc_slice-eco2,cell_area_um2,1236.66
+kc_slice-eco2,core_area_um2,28458.3
+kc_slice-eco2,die_area_um2,28458.3
+kc_slice-eco2,excepted_endpoints,602
+kc_slice-eco2,exceptions,14
+kc_slice-eco2,hold_slack_ns,0.012049
+kc_slice-eco2,max_delays_ns,0.8333
+kc_slice-eco2,period_ns,0.8333
+kc_slice-eco2,power_mw,83.8125
+kc_slice-eco2,setup_slack_ns,0.066335
+kc_slice-eco2,synth_cells,4815
+kc_slice-eco2,timed_endpoints,8895
+kc_slice-eco2,wire_length_um,117566

@@ -144,6 +144,7 @@ load_ff   = 10
 # apart (VDD at x = 25 + 50k um, VSS at x = 50 + 50k um, rows at
 # y = 16.15, 66.15 and 116.15 um). Each pad feeds the M9 straps of its net
 # that it covers, at its middle and 6 um to either side along them.
+# The two lists are written by scripts/power_sources.py from the final layout.
 [power]
 # Sign-off counts no power inside the partitions, whose timing views carry
 # none, so each copy gets its own here. A bank draws 16 mW in its six macros
@@ -161,16 +162,14 @@ sources.VDD = [
   ["M9", 22.0, 72.15], ["M9", 30.0, 72.15], ["M9", 70.0, 72.15], ["M9", 78.0, 72.15], ["M9", 118.0, 72.15], ["M9", 126.0, 72.15], ["M9", 174.0, 72.15], ["M9", 182.0, 72.15], ["M9", 222.0, 72.15], ["M9", 230.0, 72.15],
   ["M9", 22.0, 110.15], ["M9", 30.0, 110.15], ["M9", 70.0, 110.15], ["M9", 78.0, 110.15], ["M9", 118.0, 110.15], ["M9", 126.0, 110.15], ["M9", 174.0, 110.15], ["M9", 182.0, 110.15], ["M9", 222.0, 110.15], ["M9", 230.0, 110.15],
   ["M9", 22.0, 116.15], ["M9", 30.0, 116.15], ["M9", 70.0, 116.15], ["M9", 78.0, 116.15], ["M9", 118.0, 116.15], ["M9", 126.0, 116.15], ["M9", 174.0, 116.15], ["M9", 182.0, 116.15], ["M9", 222.0, 116.15], ["M9", 230.0, 116.15],
-  ["M9", 22.0, 122.15], ["M9", 30.0, 122.15], ["M9", 70.0, 122.15], ["M9", 78.0, 122.15], ["M9", 118.0, 122.15], ["M9", 126.0, 122.15], ["M9", 174.0, 122.15], ["M9", 182.0, 122.15], ["M9", 222.0, 122.15], ["M9", 230.0, 122.15],
 ]
 sources.VSS = [
-  ["M9", 42.0, 10.15], ["M9", 50.0, 10.15], ["M9", 58.0, 10.15], ["M9", 98.0, 10.15], ["M9", 106.0, 10.15], ["M9", 146.0, 10.15], ["M9", 154.0, 10.15], ["M9", 194.0, 10.15], ["M9", 202.0, 10.15], ["M9", 242.0, 10.15], ["M9", 250.0, 10.15], ["M9", 258.0, 10.15],
-  ["M9", 42.0, 16.15], ["M9", 50.0, 16.15], ["M9", 58.0, 16.15], ["M9", 98.0, 16.15], ["M9", 106.0, 16.15], ["M9", 146.0, 16.15], ["M9", 154.0, 16.15], ["M9", 194.0, 16.15], ["M9", 202.0, 16.15], ["M9", 242.0, 16.15], ["M9", 250.0, 16.15], ["M9", 258.0, 16.15],
-  ["M9", 42.0, 22.15], ["M9", 50.0, 22.15], ["M9", 58.0, 22.15], ["M9", 98.0, 22.15], ["M9", 106.0, 22.15], ["M9", 146.0, 22.15], ["M9", 154.0, 22.15], ["M9", 194.0, 22.15], ["M9", 202.0, 22.15], ["M9", 242.0, 22.15], ["M9", 250.0, 22.15], ["M9", 258.0, 22.15],
-  ["M9", 42.0, 60.15], ["M9", 50.0, 60.15], ["M9", 58.0, 60.15], ["M9", 98.0, 60.15], ["M9", 106.0, 60.15], ["M9", 146.0, 60.15], ["M9", 154.0, 60.15], ["M9", 194.0, 60.15], ["M9", 202.0, 60.15], ["M9", 242.0, 60.15], ["M9", 250.0, 60.15], ["M9", 258.0, 60.15],
-  ["M9", 42.0, 66.15], ["M9", 50.0, 66.15], ["M9", 58.0, 66.15], ["M9", 98.0, 66.15], ["M9", 106.0, 66.15], ["M9", 146.0, 66.15], ["M9", 154.0, 66.15], ["M9", 194.0, 66.15], ["M9", 202.0, 66.15], ["M9", 242.0, 66.15], ["M9", 250.0, 66.15], ["M9", 258.0, 66.15],
-  ["M9", 42.0, 72.15], ["M9", 50.0, 72.15], ["M9", 58.0, 72.15], ["M9", 98.0, 72.15], ["M9", 106.0, 72.15], ["M9", 146.0, 72.15], ["M9", 154.0, 72.15], ["M9", 194.0, 72.15], ["M9", 202.0, 72.15], ["M9", 242.0, 72.15], ["M9", 250.0, 72.15], ["M9", 258.0, 72.15],
-  ["M9", 42.0, 110.15], ["M9", 50.0, 110.15], ["M9", 58.0, 110.15], ["M9", 98.0, 110.15], ["M9", 106.0, 110.15], ["M9", 146.0, 110.15], ["M9", 154.0, 110.15], ["M9", 194.0, 110.15], ["M9", 202.0, 110.15], ["M9", 242.0, 110.15], ["M9", 250.0, 110.15], ["M9", 258.0, 110.15],
-  ["M9", 42.0, 116.15], ["M9", 50.0, 116.15], ["M9", 58.0, 116.15], ["M9", 98.0, 116.15], ["M9", 106.0, 116.15], ["M9", 146.0, 116.15], ["M9", 154.0, 116.15], ["M9", 194.0, 116.15], ["M9", 202.0, 116.15], ["M9", 242.0, 116.15], ["M9", 250.0, 116.15], ["M9", 258.0, 116.15],
-  ["M9", 42.0, 122.15], ["M9", 50.0, 122.15], ["M9", 58.0, 122.15], ["M9", 98.0, 122.15], ["M9", 106.0, 122.15], ["M9", 146.0, 122.15], ["M9", 154.0, 122.15], ["M9", 194.0, 122.15], ["M9", 202.0, 122.15], ["M9", 242.0, 122.15], ["M9", 250.0, 122.15], ["M9", 258.0, 122.15],
+  ["M9", 42.0, 10.15], ["M9", 50.0, 10.15], ["M9", 58.0, 10.15], ["M9", 98.0, 10.15], ["M9", 106.0, 10.15], ["M9", 146.0, 10.15], ["M9", 154.0, 10.15], ["M9", 194.0, 10.15], ["M9", 202.0, 10.15], ["M9", 42.0, 16.15],
+  ["M9", 50.0, 16.15], ["M9", 58.0, 16.15], ["M9", 98.0, 16.15], ["M9", 106.0, 16.15], ["M9", 146.0, 16.15], ["M9", 154.0, 16.15], ["M9", 194.0, 16.15], ["M9", 202.0, 16.15], ["M9", 42.0, 22.15], ["M9", 50.0, 22.15],
+  ["M9", 58.0, 22.15], ["M9", 98.0, 22.15], ["M9", 106.0, 22.15], ["M9", 146.0, 22.15], ["M9", 154.0, 22.15], ["M9", 194.0, 22.15], ["M9", 202.0, 22.15], ["M9", 42.0, 60.15], ["M9", 50.0, 60.15], ["M9", 58.0, 60.15],
+  ["M9", 98.0, 60.15], ["M9", 106.0, 60.15], ["M9", 146.0, 60.15], ["M9", 154.0, 60.15], ["M9", 194.0, 60.15], ["M9", 202.0, 60.15], ["M9", 42.0, 66.15], ["M9", 50.0, 66.15], ["M9", 58.0, 66.15], ["M9", 98.0, 66.15],
+  ["M9", 106.0, 66.15], ["M9", 146.0, 66.15], ["M9", 154.0, 66.15], ["M9", 194.0, 66.15], ["M9", 202.0, 66.15], ["M9", 42.0, 72.15], ["M9", 50.0, 72.15], ["M9", 58.0, 72.15], ["M9", 98.0, 72.15], ["M9", 106.0, 72.15],
+  ["M9", 146.0, 72.15], ["M9", 154.0, 72.15], ["M9", 194.0, 72.15], ["M9", 202.0, 72.15], ["M9", 42.0, 110.15], ["M9", 50.0, 110.15], ["M9", 58.0, 110.15], ["M9", 98.0, 110.15], ["M9", 106.0, 110.15], ["M9", 146.0, 110.15],
+  ["M9", 154.0, 110.15], ["M9", 194.0, 110.15], ["M9", 202.0, 110.15], ["M9", 42.0, 116.15], ["M9", 50.0, 116.15], ["M9", 58.0, 116.15], ["M9", 98.0, 116.15], ["M9", 106.0, 116.15], ["M9", 146.0, 116.15], ["M9", 154.0, 116.15],
+  ["M9", 194.0, 116.15], ["M9", 202.0, 116.15],
 ]
