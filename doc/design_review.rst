@@ -265,8 +265,7 @@ The findings and cases are listed in the following table.
      - Measured instead. The write mask of a counter macro is one net. Hold
        repair after the tree put 881 buffers in the bank, 29 of them in the
        tag gap, 52 and 106 in the counter gaps, and the other 694 outside
-       the gaps, most of them beside the drivers above the macros. The bank
-       routed with no overflow and no router violations.
+       the gaps. The bank routed with no overflow and no router violations.
      - run record Floorplan at the specified outline, sign-off ``slack``
    * - F4
      - 418 sites give the lookup/replay partition 0.505 at the first sizing,

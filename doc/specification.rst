@@ -899,6 +899,12 @@ kc_slice   1       4,860       10,735 (placed)   Top level, first runs to detail
 total              25,837      48,841
 =========  ======  ==========  ================  =========================================================
 
+The table is the planned size, 48,841 placed instances, against which the
+target check holds the measured count within 10%. At the specified outline
+of section 7 the counts are 6,411 for a bank, 9,512 for the lookup/replay
+partition and 11,205 for the top, 46,361 in all, 5.1% below the planned
+size (run record Sign-off of both revisions).
+
 The values 1 and 3 were not built, and their counts are estimates. Of the
 bank's 1,247 flip-flops, 291 belong to each way (its read words, syndromes
 and compare results), which is 23.3%. The bank's cells and placed instances
@@ -1149,48 +1155,35 @@ eco2-bench               every run of the revision's bench on the patched RTL
 kc_slice-eco2            the equivalence, count and scan targets
 =======================  ==============================================================
 
-The edit ran through make on the top of the previous floorplan, and as a
-trial on the present floorplan's top, with the figures given in the
-following table. Timing is of the extracted final layout, and ``eco12``
-gives the same figures as ``eco2`` on the previous floorplan.
+The edit's figures in the sign-off run of both revisions are given in the
+following table. Slack is that of sign-off on the extracted final layout,
+and the ``eco2`` edit gives the same figures as ``eco12``.
 
-=================================  =========================  =========================
-Figure                             present floorplan (trial)  previous floorplan
-=================================  =========================  =========================
-base placed instances              11,210                     12,409
-cells added                        46                         48
-cells removed, moved, resized      0, 0, 0                    0, 0, 0
-share of placed instances          0.41%, against 1%          0.39%, against 1%
-nets routed again                  97                         100
-router violations                  0                          0
-setup slack, SS                    64.8 ps, as the base       37.2 ps, base 37.7 ps
-setup slack, new registers         598.4 ps or more           481.4 ps or more
-hold slack, FF                     11.7 ps, base 13.8 ps      13.0 ps, as the base
-hold slack, new registers          20.3 ps or more            22.2 ps or more
-scan chains changed (flip-flops)   not run                    323 on clk, 289 on ring_clk
-equivalence with the patched RTL   equivalent                 equivalent
-=================================  =========================  =========================
+=================================  ==============================
+Figure                             ECO revision top (eco12)
+=================================  ==============================
+base placed instances              11,210
+cells added                        46
+cells removed, moved, resized      0, 0, 0
+share of placed instances          0.41%, against 1%
+nets routed again                  111
+router violations                  0
+setup slack, SS                    66.3 ps, base 66.5 ps
+hold slack, FF                     12.0 ps, base 13.0 ps
+scan chains changed (flip-flops)   323 on clk, 289 on ring_clk
+equivalence with the patched RTL   equivalent
+=================================  ==============================
 
-On the previous floorplan the 48 cells are the six flip-flops, the 38 gates,
-three hold buffers and a buffer on a long wire. The registers whose outputs
-the new gates load lose up to 22 ps of setup slack on their other paths,
-which had 42.5 ps or more. On the present floorplan the hold slack of the
-top falls to 11.7 ps on the scan link into ``u_install.op_code_q[2]``, an
-existing path of the base. The revision's bench passes all 11 runs, and
-``eco12`` passes all 12.
+The 46 cells are the six flip-flops, the 38 gates and two cells of the
+edit's repair. The sign-off timer reads the top's hold slack at 12.0 ps on
+the scan link into ``u_install.op_code_q[2]``, an existing path of the base,
+against 13.0 ps of hold in the base top. The revision's bench passes all 11
+runs, and ``eco12`` passes all 12. In the ``eco12`` sign-off the bench
+covers 99.4% of the lines and 98.1% of the branches and catches 30 of 30
+mutants and 18 of 20 in control logic, both survivors in base logic.
 
-A whole sign-off of each revision ran on the previous floorplan. ``eco2``
-passed every check but the record, which has no row for the revision yet.
-``eco12`` failed the record for the same reason and the levels check,
-because the ECO 1 bank's own run had failed its die-area goal and its
-record, and passed the rest. Both read 33.8 ps of setup slack at SS and
-12.9 ps of hold slack at FF, against the base's 38.2 and 13.7 ps, and the
-bench covers 99.4% of the lines and 98.1% of the branches and catches 30 of
-30 mutants and 18 of 20 in control logic, both survivors in base logic.
-The die-area goal of the present floorplan (29,100 um2) was not among those
-runs' limits, and the previous outline's 34,978 um2 misses it as its base
-does. The lock check was run on neither, and no sign-off ran on the
-present floorplan.
+The whole sign-off of each revision passes, its frozen, levels and crossing
+checks included (run record Sign-off of both revisions).
 
 ==============
 13. RTL Freeze

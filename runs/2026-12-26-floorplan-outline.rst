@@ -60,12 +60,11 @@ placed only (67.8 ps at detailed placement) before it was replaced.
 
 Hold repair after the tree put 881 buffers in the bank of the second sizing.
 By the macros' positions in the final layout, 29 of them stand in the tag
-gap, 52 and 106 in the two counter gaps, and 694 outside the gaps, most of
-them above the macro row beside the registers that drive the macros. A
+gap, 52 and 106 in the two counter gaps, and 694 outside the gaps. A
 counter macro's 64 write-mask pins share one net. The 7.074 um gaps routed
-with no overflow, and the detailed router went from 21 violations to none
-in its last rounds. The bank has 6,411 placed instances against 7,139 before, because the
-shorter wires need fewer repair buffers.
+with no overflow, and the detailed router went from 21 violations to none in
+its last rounds. The bank has 6,411 placed instances against 7,139 on the
+former floorplan.
 
 4. Not checked here
 -------------------

@@ -77,3 +77,6 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,instances,dens
 2026-12-26,kc_slice,cts,44.3,0.0,15.1,,,1236.0,10353,0.110,2026-12-26-floorplan-outline.rst
 2026-12-26,kc_slice,route,63.9,0.0,13.8,0,0,1312.5,11210,0.117,2026-12-26-floorplan-outline.rst
 2026-12-26,kc_slice,final,64.8,0.0,13.8,0,0,1312.5,11210,0.117,2026-12-26-floorplan-outline.rst
+2026-12-26,kc_bank_eco1,final,49.4,0.0,13.6,,0,941.4,6435,0.535,2026-12-26-signoff-both-revisions.rst
+2026-12-26,kc_slice_eco12,final,64.8,0.0,11.7,,0,1318.3,11256,0.118,2026-12-26-signoff-both-revisions.rst
+2026-12-26,kc_slice_eco2,final,64.8,0.0,11.7,,0,1318.3,11256,0.118,2026-12-26-signoff-both-revisions.rst
