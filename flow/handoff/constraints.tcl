@@ -2,28 +2,11 @@
 # constraints.tcl : mode constraints of a built level, resolved
 # ---------------------------------------------------------------------------
 
-set level  $::env(LEVEL)
-set mode   $::env(MODE)
-set source $::env(SOURCE_DIR)
-set out    $::env(OUT_DIR)
-set_thread_count $::env(THREADS)
-
-foreach library [lsort [glob flow/lib/*.tcl]] {
-  source $library
-}
-source flow/$level/setup.tcl
-if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
-  source $::env(PNR_HOOKS)
-}
-
 # The partitions stay without timing here. The budgets count from the top's
 # own registers in any case, and case analysis would otherwise stop at
 # inputs of models that cannot show what it holds inside them.
-foreach library $::env(LIBS) {
-  read_liberty $library
-}
-read_db $source/final.odb
-set_kit_wires
+set mode $::env(MODE)
+source flow/handoff/session.tcl
 read_spef $source/final.spef
 
 # The mode as sign-off holds it, with the port budgets counted from the

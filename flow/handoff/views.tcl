@@ -2,29 +2,12 @@
 # views.tcl : abstract and timing view of a built level, one corner
 # ---------------------------------------------------------------------------
 
-set level  $::env(LEVEL)
-set corner $::env(CORNER)
-set source $::env(SOURCE_DIR)
-set out    $::env(OUT_DIR)
-set work   $::env(WORK_DIR)
-set_thread_count $::env(THREADS)
-
-foreach library [lsort [glob flow/lib/*.tcl]] {
-  source $library
-}
-source flow/$level/setup.tcl
-if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
-  source $::env(PNR_HOOKS)
-}
-
 # One corner a session, because with several loaded every view gets the
 # slow corner's clock to output. LIBS holds the cells, macros and the
 # partitions of this revision at that corner.
-foreach library $::env(LIBS) {
-  read_liberty $library
-}
-read_db $source/final.odb
-set_kit_wires
+set corner $::env(CORNER)
+set work   $::env(WORK_DIR)
+source flow/handoff/session.tcl
 read_spef $source/final.spef
 
 # The chip times its own drivers into the block, so the model is written
