@@ -74,11 +74,12 @@ endef
 # the final layout, netlist and parasitics in the revision's folder, and
 # the GDS is merged from it as for the base.
 # $(1) revision, $(2) level
+ECO_COMMON := flow/eco/common.tcl
 ECO_ENV = $(call PNR_ENV,$(2)) BUILD_DIR=$(BUILD)/$(2)_$(1) LEVEL=$(2) \
 	ECO_BASE=$(BUILD)/$(2)/final.odb ECO_NETLIST=$(BUILD)/$(2)_$(1)/synth.v
 
 define eco_layout_rule
-$(call hash_rule,$(2)_$(1),final,$(FLOW_COMMON) flow/$(2)/setup.tcl $($(2)_$(1)_SCRIPT) $(call SDC_FUNC,$(2)) $(GDS_SCRIPT) $(BUILD)/$(2)/final.odb,$(call pnr_settings,$(2)),synth,$(BUILD)/$(2)_$(1)/final.odb)
+$(call hash_rule,$(2)_$(1),final,$(FLOW_COMMON) flow/$(2)/setup.tcl $($(2)_$(1)_SCRIPT) $(ECO_COMMON) $(call SDC_FUNC,$(2)) $(GDS_SCRIPT) $(BUILD)/$(2)/final.odb,$(call pnr_settings,$(2)),synth,$(BUILD)/$(2)_$(1)/final.odb)
 
 $(BUILD)/$(2)_$(1)/final.hash: | $(BUILD)/$(2)/final.odb
 
@@ -221,7 +222,7 @@ eco_view_files = $(foreach block,$(kc_slice_BOXES),$(call eco_view_dir,$(1),$(bl
 # partitions' views and GDS come from the revision's folders.
 # $(1) revision
 define eco_top_layout_rule
-$(call hash_rule,kc_slice_$(1),final,$(FLOW_COMMON) flow/kc_slice/setup.tcl $(kc_slice_$(1)_SCRIPT) $(call SDC_FUNC,kc_slice) $(GDS_SCRIPT) $(BUILD)/kc_slice/final.odb $(call eco_view_files,$(1)),$(call pnr_settings,kc_slice) $(kc_slice_$(1)_VIEWS),synth,$(BUILD)/kc_slice_$(1)/final.odb)
+$(call hash_rule,kc_slice_$(1),final,$(FLOW_COMMON) flow/kc_slice/setup.tcl $(kc_slice_$(1)_SCRIPT) $(ECO_COMMON) $(call SDC_FUNC,kc_slice) $(GDS_SCRIPT) $(BUILD)/kc_slice/final.odb $(call eco_view_files,$(1)),$(call pnr_settings,kc_slice) $(kc_slice_$(1)_VIEWS),synth,$(BUILD)/kc_slice_$(1)/final.odb)
 
 $(BUILD)/kc_slice_$(1)/final.hash: | $(BUILD)/kc_slice/final.odb $(call eco_view_files,$(1))
 

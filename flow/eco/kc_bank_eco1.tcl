@@ -12,6 +12,7 @@ source flow/$level/setup.tcl
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }
+source flow/eco/common.tcl
 
 # ===========================================================================
 # Base layout
@@ -375,60 +376,14 @@ puts [format "eco1: $mended hold buffers, wns %.1f hold %.1f ps on global routes
 # Routing
 # ===========================================================================
 
-# Nets whose pins changed are routed again from scratch.
 global_route -start_incremental
-set touched 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr touched
-  }
-}
-global_route -end_incremental -congestion_report_file $reports/eco.congestion
-puts "eco1: $touched nets routed again"
-detailed_route -output_drc $reports/eco.drc -verbose 1
-set ::stage_drc [drc_markers $reports/eco.drc]
-puts "eco1: $::stage_drc violations after detailed routing"
-if {$::stage_drc} {
-  error "eco1: $::stage_drc router violations are left, see $reports/eco.drc"
-}
+reroute_changed $before eco1 $reports
 
 # ===========================================================================
 # Count
 # ===========================================================================
 
-# Cells added, removed, moved and resized against the base, fill aside.
-set counts {added 0 removed 0 moved 0 resized 0}
-set current {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  dict set current $name 1
-  if {![dict exists $base $name]} {
-    dict incr counts added
-    continue
-  }
-  lassign [dict get $base $name] master x y orient
-  if {[[$inst getMaster] getName] ne $master} {
-    dict incr counts resized
-  }
-  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
-    dict incr counts moved
-  }
-}
-dict for {name -} $base {
-  if {![dict exists $current $name]} {
-    dict incr counts removed
-  }
-}
-set out [open $reports/eco.count w]
-puts $out [format "%-10s eco1       added %d removed %d moved %d resized %d of %d base cells" $level \
-  {*}[dict values $counts] [dict size $base]]
-close $out
+count_changes $base $level eco1 $reports
 
 # ===========================================================================
 # Fill and hand-off

@@ -11,6 +11,7 @@ source flow/$level/setup.tcl
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }
+source flow/eco/common.tcl
 
 # One top database serves the base banks and the ECO 1 banks, so the
 # partitions' timing views come from the folders that BLOCK_VIEWS names, and
@@ -479,60 +480,13 @@ global_connect
 # ===========================================================================
 
 # Nets whose pins changed or moved are routed again from scratch.
-set touched 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr touched
-  }
-}
-puts "$revision: $touched nets routed again"
-global_route -end_incremental -congestion_report_file $reports/eco.congestion
-detailed_route -output_drc $reports/eco.drc -verbose 1
-set ::stage_drc [drc_markers $reports/eco.drc]
-puts "$revision: $::stage_drc violations after detailed routing"
-if {$::stage_drc} {
-  error "$::revision: $::stage_drc router violations are left, see $reports/eco.drc"
-}
+reroute_changed $pins_before $revision $reports
 
 # ===========================================================================
 # Count
 # ===========================================================================
 
-# Cells added, removed, moved and resized against the base, fill aside.
-set counts {added 0 removed 0 moved 0 resized 0}
-set current {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[regexp {^(FILLER|DECAP)} $master]} continue
-  set name [$inst getName]
-  dict set current $name 1
-  if {![dict exists $before $name]} {
-    dict incr counts added
-    continue
-  }
-  lassign [dict get $before $name] old x y orient
-  if {$master ne $old} {
-    dict incr counts resized
-  }
-  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
-    dict incr counts moved
-  }
-}
-dict for {name -} $before {
-  if {![dict exists $current $name]} {
-    dict incr counts removed
-  }
-}
-set out [open $reports/eco.count w]
-puts $out [format "%-10s %-10s added %d removed %d moved %d resized %d of %d base cells" $level $revision \
-  {*}[dict values $counts] [dict size $before]]
-close $out
+count_changes $before $level $revision $reports
 
 # ===========================================================================
 # Fill and hand-off
