@@ -108,6 +108,12 @@ The counts come from ``scripts/eco_count.tcl`` against the base's final
 layout and agree with sign-off's frozen check. Each count check was also
 run on its bad case of 100 moved flip-flops and failed, as it must.
 
+The two edit scripts were later changed to share their reroute and count
+procedures. The three edits were run again on the same build and wrote the
+same final DEF, netlist and change counts, byte for byte, and GDS of the
+same geometry (compared by KLayout's layout diff; only the files' time
+stamps differ), so the sign-off runs above stand for them.
+
 4. Not run or open
 ------------------
 
