@@ -137,14 +137,24 @@ $(2)-$(1)-count: $(BUILD)/$(2)_$(1)/final.odb
 	exit $$$$status
 endef
 
-# The chains of the edited netlist, traced and shifted like the base level's.
+# The chains of the edited netlist, traced and shifted like the base level's,
+# with the partitions' netlists that the revision takes. Every flip-flop
+# that the change adds is found against the base netlists, and each new
+# scan flip-flop is watched at its place in its chain. The revision's bad
+# cases must fail.
 define eco_scan_rule
 $(2)-$(1)-scan: $(BUILD)/$(2)_$(1)/final.odb
 	@dir=$(SCAN_DIR)/$(2)_$(1); log=$$$$dir.log; mkdir -p $(SCAN_DIR); \
-	export SCAN_FOLDER=$(2)_$(1) SCAN_OUT=$$$$dir; \
+	export SCAN_FOLDER=$(2)_$(1) SCAN_BLOCKS="$($(2)_$(1)_VIEWS)" SCAN_OUT=$$$$dir; \
 	{ $(call scan_level,$(2),$$$$dir,$$$$log); }; status=$$$$?; \
-	grep '^\(PASS\|FAIL\|OPEN\)  \|^Error\|^scan_shift' $$$$log; \
+	grep '^\(PASS\|FAIL\|OPEN\|INFO\)  \|^Error\|^scan_shift' $$$$log; \
 	$(call verdict_seen,$$$$log,scan_shift $(2)); \
+	for case in tests/cases/scan_shift_$(2)_$(1)_*.tcl; do \
+	  dir=$(SCAN_DIR)/$$$$(basename $$$$case .tcl); log=$$$$dir.log; \
+	  export SCAN_EDIT=$$$$case SCAN_OUT=$$$$dir; \
+	  { $(call scan_level,$(2),$$$$dir,$$$$log); } && $(call case_passed,$$$$case); \
+	  $(call case_failed,$$$$log,$$$$case); \
+	done; \
 	exit $$$$status
 endef
 

@@ -3,10 +3,11 @@
 # ---------------------------------------------------------------------------
 # tclsh scripts/scan_shift.tcl prepare LEVEL    trace, write simulation files
 # tclsh scripts/scan_shift.tcl judge LEVEL      compare the shift log with it
-# SCAN_EDIT names a Tcl file that changes the level's netlist text before
-# it is traced and simulated, to damage a run on purpose, and SCAN_OUT then
-# keeps its files apart. SCAN_FOLDER takes the level's netlist from another
-# build folder, such as that of a late change.
+# SCAN_EDIT names a Tcl file that changes each netlist's text (module in
+# $module) before it is traced and simulated, to damage a run on purpose,
+# and SCAN_OUT then keeps its files apart. SCAN_FOLDER takes the level's
+# netlist from another build folder, such as that of a late change, and
+# SCAN_BLOCKS the partitions' netlists, as in "kc_bank=build/kc_bank_eco1".
 
 lassign $argv step level
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
@@ -23,15 +24,15 @@ set partitions {kc_bank kc_lookup}
 proc suppress_message {args} {}
 source flow/$level/setup.tcl
 
-# The final netlist where it exists, else the latest placed one.
-proc placed_stage {level} {
-  global build
+# The final netlist of a build folder where it exists, else the latest
+# placed one.
+proc placed_netlist {folder} {
   foreach stage {final route cts place gplace} {
-    if {[file exists $build/$level/$stage.v]} {
-      return $stage
+    if {[file exists $folder/$stage.v]} {
+      return $folder/$stage.v
     }
   }
-  error "scan_shift: $level has no placed netlist in $build/$level"
+  error "scan_shift: no placed netlist in $folder"
 }
 
 proc read_text {file} {
@@ -110,8 +111,9 @@ proc next_stops {module net} {
   return $stops
 }
 
-# Flip-flops and inversions of one chain, from scan_in to scan_out.
-# A scan flip-flop inverts, because the kit's SDFH has only QN.
+# Flip-flops and inversions of one chain, from scan_in to scan_out, with
+# each flip-flop's instance path, place from scan_in and inversion at its
+# QN. A scan flip-flop inverts, because the kit's SDFH has only QN.
 proc trace_chain {module chain} {
   global master pins traced
   if {[dict exists $traced $module $chain]} {
@@ -140,11 +142,15 @@ proc trace_chain {module chain} {
     if {$kind eq "flop"} {
       incr length
       set inverted [expr {!$inverted}]
-      lappend members $object
+      lappend members [list [list $object] $length $inverted]
       set net [dict get $pins $module $object QN]
     } else {
       lassign $object name inner
-      lassign [trace_chain [dict get $master $module $name] $inner] inner_length inner_inverted
+      lassign [trace_chain [dict get $master $module $name] $inner] inner_length inner_inverted inner_members
+      foreach member $inner_members {
+        lassign $member path position parity
+        lappend members [list [list $name {*}$path] [expr {$length + $position}] [expr {$inverted ^ $parity}]]
+      }
       incr length $inner_length
       set inverted [expr {$inverted ^ $inner_inverted}]
       set net [dict get $pins $module $name "scan_out\[$inner\]"]
@@ -207,6 +213,36 @@ proc cell_models {cells file} {
 }
 
 # ===========================================================================
+# Flip-flops of a late change
+# ===========================================================================
+
+# Flip-flops of a netlist text, instance name to cell.
+proc flops_of {text} {
+  set flops {}
+  set pattern {\n\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(}
+  foreach {- cell name} [regexp -all -inline $pattern $text] {
+    if {[regexp {^(SDF|DFF|ASYNC_DFF)} $cell]} {
+      dict set flops [string trimleft $name \\] $cell
+    }
+  }
+  return $flops
+}
+
+# A register's name without the cell suffix of synthesis, path joined by /
+proc register_name {path} {
+  join [lmap name $path {regsub {\$_\w+_$} $name ""}] /
+}
+
+# Hierarchical name of a flip-flop's QN in the testbench
+proc probe_name {path} {
+  set names {}
+  foreach name $path {
+    lappend names [expr {[regexp {^[A-Za-z_][\w$]*$} $name] ? $name : "\\$name "}]
+  }
+  return "dut.[join $names .].QN"
+}
+
+# ===========================================================================
 # Prepare
 # ===========================================================================
 
@@ -218,18 +254,41 @@ if {$step eq "prepare"} {
   set loads {}
   set traced {}
   set files {}
+
+  # build folder of each netlist
+  set sources [dict create $level $build/$folder]
+  if {[info exists ::env(SCAN_BLOCKS)]} {
+    foreach entry $::env(SCAN_BLOCKS) {
+      lassign [split $entry =] block path
+      dict set sources $block $path
+    }
+  }
+
+  # A netlist from another folder than the base level's is compared with
+  # the base, and the flip-flops that it adds are listed.
   set modules [expr {$level eq "kc_slice" ? [list {*}$partitions kc_slice] : [list $level]}]
+  set revised {}
   foreach module $modules {
-    set source [expr {$module eq $level ? $folder : $module}]
-    set stage [placed_stage $source]
-    set text [read_text $build/$source/$stage.v]
-    if {$module eq $level && [info exists ::env(SCAN_EDIT)] && $::env(SCAN_EDIT) ne ""} {
+    set netlist [placed_netlist [expr {[dict exists $sources $module] ? [dict get $sources $module] : "$build/$module"}]]
+    set text [read_text $netlist]
+    if {[info exists ::env(SCAN_EDIT)] && $::env(SCAN_EDIT) ne ""} {
       source $::env(SCAN_EDIT)
     }
     write_text $dir/$module.v $text
     lappend files $dir/$module.v
-    puts "scan_shift: $source $stage.v"
+    puts "scan_shift: $module from $netlist"
     parse_netlist $module $text
+    set base_netlist [placed_netlist $build/$module]
+    if {[file normalize $netlist] ne [file normalize $base_netlist]} {
+      set base_flops [flops_of [read_text $base_netlist]]
+      set added {}
+      dict for {name cell} [flops_of $text] {
+        if {![dict exists $base_flops $name]} {
+          dict set added $name $cell
+        }
+      }
+      dict set revised $module [list $netlist $base_netlist $added]
+    }
   }
 
   set chains [expr {[info exists ::level_scan_first] ? $::level_scan_first : 0}]
@@ -238,6 +297,8 @@ if {$step eq "prepare"} {
   }
   set trace [open $dir/trace.txt w]
   set on_chains {}
+  set places {}
+  set chain_members {}
   for {set chain 0} {$chain < $chains} {incr chain} {
     if {[catch {trace_chain $level $chain} result]} {
       puts $trace [list $chain broken $result]
@@ -245,10 +306,56 @@ if {$step eq "prepare"} {
     }
     lassign $result length inverted members
     puts $trace [list $chain $length $inverted]
-    lappend on_chains {*}$members
+    dict set chain_members $chain $members
+    set index 0
+    foreach member $members {
+      set path [lindex $member 0]
+      if {[llength $path] == 1} {
+        lappend on_chains [lindex $path 0]
+      }
+      dict set places $path [list $chain $index]
+      incr index
+    }
   }
   set flops [lsort [dict keys [dict filter [dict get $master $level] value SDFH*]]]
   puts $trace [list cover [llength [lsort -unique $on_chains]] [llength $on_chains] [llength $flops]]
+
+  # Each new scan flip-flop must stand on a chain, where the simulation
+  # watches its QN. Synchronisers stay plain flip-flops off the chains.
+  set probes {}
+  set skip [expr {[info exists ::level_scan_skip] ? $::level_scan_skip : {}}]
+  dict for {module revision} $revised {
+    lassign $revision netlist base_netlist added
+    set instances [lsort [dict keys [dict filter [dict get $master $level] value $module]]]
+    if {$module eq $level} {
+      set instances {{}}
+    }
+    puts $trace [list revision $module $netlist $base_netlist [dict size $added] [llength $instances]]
+    dict for {name cell} $added {
+      foreach instance $instances {
+        set path [list {*}$instance $name]
+        if {![string match SDFH* $cell]} {
+          set kind plain
+          foreach pattern [expr {$module eq $level ? $skip : {}}] {
+            if {[string match $pattern $name]} {
+              set kind synchroniser
+            }
+          }
+          puts $trace [list new $path $cell $kind]
+        } elseif {![dict exists $places $path]} {
+          puts $trace [list new $path $cell off]
+        } else {
+          lassign [dict get $places $path] chain index
+          set members [dict get $chain_members $chain]
+          lassign [lindex $members $index] - position parity
+          set before [register_name [lindex $members $index-1 0]]
+          set after [register_name [lindex $members $index+1 0]]
+          puts $trace [list new $path $cell chain $chain $position $parity [llength $probes] $before $after]
+          lappend probes $path
+        }
+      }
+    }
+  }
   close $trace
 
   cell_models [lsort -unique [concat {*}[lmap module $modules {dict values [dict get $master $module]}]]] $dir/cells.v
@@ -256,10 +363,17 @@ if {$step eq "prepare"} {
   if {$level eq "kc_slice"} {
     append defines "`define SCAN_TOP\n"
   }
+  if {[llength $probes]} {
+    append defines "`define SCAN_PROBE_COUNT [llength $probes]\n"
+    append defines "`define SCAN_PROBES \{[join [lmap path $probes {probe_name $path}] {, }]\}\n"
+  }
   write_text $dir/defines.sv $defines
   set list [list $dir/defines.sv model/kc_fault_pkg.sv model/fakeram7_128x64.sv model/fakeregfile_128x64.sv \
     {*}[glob model/*_ASAP7_75t_R.v] $dir/cells.v {*}$files tests/scan_shift_tb.sv]
   write_text $dir/files.f "[join $list \n]\n"
+  if {[dict size $revised]} {
+    puts "scan_shift: [llength $probes] new scan flip-flops watched"
+  }
   puts "scan_shift: $chains chains traced, simulation files in $dir"
   exit 0
 }
@@ -282,25 +396,121 @@ foreach {- cycle in out} [regexp -all -inline -line {^SHIFT (\d+) ([01xz]+) ([01
 if {[llength $outputs] != $cycles} {
   error "scan_shift: [llength $outputs] of $cycles shift lines in $dir/sim.log"
 }
+set probes [lmap {- cycle bits} [regexp -all -inline -line {^PROBE (\d+) ([01xz]+)$} $log] {set bits}]
+set width [string length [lindex $outputs 0]]
 
+# bits of one chain in every line, most significant bit first
+proc column {lines chain} {
+  set index [expr {$::width - 1 - $chain}]
+  lmap line $lines {string index $line $index}
+}
+
+proc flip {bit} {
+  string map {0 1 1 0} $bit
+}
+
+set lengths {}
 foreach entry [split [string trim [read_text $dir/trace.txt]] "\n"] {
-  lassign $entry chain length inverted
+  set chain [lindex $entry 0]
+
+  # flip-flops on the chains
   if {$chain eq "cover"} {
     lassign $entry - unique total flops
     verdict $level chains_cover [expr {$unique == $flops && $total == $flops}] \
       "$total of $flops scan flip-flops on the chains, $unique once"
     continue
   }
+
+  # netlists of a late change against the base
+  if {$chain eq "revision"} {
+    lassign $entry - module netlist base_netlist added instances
+    set copies [expr {$module eq $level ? "" : " in each of $instances instances"}]
+    if {$added == 0} {
+      verdict $level new/$module 0 "$netlist adds no flip-flop to $base_netlist"
+    } else {
+      figure $level new/$module "$netlist adds $added flip-flops to $base_netlist$copies"
+    }
+    continue
+  }
+
+  # Each new scan flip-flop holds the bit that scan_in applied as many
+  # lines before as its place in the chain, and scan_out shows it as many
+  # lines later as the flip-flops behind it.
+  if {$chain eq "new"} {
+    lassign $entry - path cell kind chain position parity index before after
+    set name new/[register_name $path]
+    switch $kind {
+      synchroniser {
+        verdict $level $name 1 "synchroniser stage ($cell), a plain flip-flop off the chains by design"
+      }
+      plain {
+        verdict $level $name 0 "plain flip-flop ($cell) on no chain, and no synchroniser"
+      }
+      off {
+        verdict $level $name 0 "scan flip-flop ($cell) on no chain"
+      }
+      chain {
+        if {[llength $probes] != $cycles} {
+          error "scan_shift: [llength $probes] of $cycles probe lines in $dir/sim.log"
+        }
+        lassign [dict get $lengths $chain] length inverted
+        set applied [column $inputs $chain]
+        set seen [column $outputs $chain]
+        set held [lmap line $probes {string index $line $index}]
+        set first [lsearch -regexp $held {[01]}]
+        set wrong 0
+        for {set line $position} {$line < $cycles} {incr line} {
+          set bit [lindex $applied [expr {$line - $position + 1}]]
+          if {$parity} {
+            set bit [flip $bit]
+          }
+          if {[lindex $held $line] ne $bit} {
+            incr wrong
+          }
+          set out_line [expr {$line + $length - $position}]
+          if {$out_line < $cycles} {
+            set bit [lindex $held $line]
+            if {$parity != $inverted} {
+              set bit [flip $bit]
+            }
+            if {[lindex $seen $out_line] ne $bit} {
+              incr wrong
+            }
+          }
+        }
+
+        # one bit unlike both of its neighbours, followed to scan_out
+        set marked 0
+        for {set line 2} {$line + $length < $cycles} {incr line} {
+          set bit [lindex $applied $line]
+          if {$bit ne [lindex $applied $line-1] && $bit ne [lindex $applied $line+1]} {
+            set marked $line
+            break
+          }
+        }
+        set place "chain $chain, $position of $length, between $before and $after"
+        if {$first == $position && $wrong == 0 && $marked} {
+          set text "$place; scan_in bit of line $marked, unlike its neighbours, at the flip-flop in line\
+            [expr {$marked + $position - 1}] and at scan_out in line [expr {$marked + $length - 1}]"
+          verdict $level $name 1 $text
+        } else {
+          verdict $level $name 0 "$place in the netlist, but its bit is first known at line $first, $wrong wrong bits"
+        }
+      }
+    }
+    continue
+  }
+
+  lassign $entry chain length inverted
   if {$length eq "broken"} {
     verdict $level chain/$chain 0 "trace: $inverted"
     continue
   }
+  dict set lengths $chain [list $length $inverted]
 
-  # Bit of this chain in each line, most significant bit first.
-  set width [string length [lindex $outputs 0]]
-  set position [expr {$width - 1 - $chain}]
-  set seen [lmap out $outputs {string index $out $position}]
-  set applied [lmap in $inputs {string index $in $position}]
+  # whole chain
+  set seen [column $outputs $chain]
+  set applied [column $inputs $chain]
   set delay [lsearch -regexp $seen {[01]}]
   set polarity ""
   set wrong 0
@@ -309,7 +519,7 @@ foreach entry [split [string trim [read_text $dir/trace.txt]] "\n"] {
     for {set cycle $delay} {$cycle < $cycles} {incr cycle} {
       set expect [lindex $applied [expr {$cycle - $delay + 1}]]
       if {$polarity} {
-        set expect [string map {0 1 1 0} $expect]
+        set expect [flip $expect]
       }
       if {[lindex $seen $cycle] ne $expect} {
         incr wrong

@@ -2,7 +2,8 @@
 // scan_shift_tb.sv : random pattern through every scan chain
 // ---------------------------------------------------------------------------
 // SCAN_DUT, SCAN_CHAINS, SCAN_CYCLES and SCAN_TOP come from a file of
-// defines that the check writes ahead of this one.
+// defines that the check writes ahead of this one, and SCAN_PROBES, where
+// it watches flip-flops, with the QN of each.
 `timescale 1ns / 1ps
 
 module scan_shift_tb;
@@ -39,6 +40,10 @@ module scan_shift_tb;
   );
 `endif
 
+`ifdef SCAN_PROBES
+  wire [`SCAN_PROBE_COUNT-1:0] probe = `SCAN_PROBES;
+`endif
+
   // Each falling edge shows the outputs after the last rising edge, then
   // sets the next pattern bits. The first bits before any pattern are
   // unknown, so a chain of N flip-flops shows X for exactly N lines.
@@ -46,6 +51,9 @@ module scan_shift_tb;
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge clk);
       $display("SHIFT %0d %b %b", cycle, scan_in, scan_out);
+`ifdef SCAN_PROBES
+      $display("PROBE %0d %b", cycle, probe);
+`endif
       for (int chain = 0; chain < CHAINS; chain++) begin
         scan_in[chain] = $urandom_range(1);
       end

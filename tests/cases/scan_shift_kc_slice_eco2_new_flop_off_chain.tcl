@@ -1,0 +1,33 @@
+# ---------------------------------------------------------------------------
+# scan_shift_kc_slice_eco2_new_flop_off_chain.tcl : mask register off its chain
+# ---------------------------------------------------------------------------
+# The multiple-hit mask register of ECO 2 is taken off chain 26, the ring
+# clock chain. The flip-flop behind it takes the chain from the one ahead,
+# and its own scan input is tied low. The chain still traces and shifts
+# whole, one flip-flop shorter, so the check must find the new register on
+# no chain.
+
+if {$module ne "kc_slice"} return
+
+set register {u_ring_node.multi_hit_mask_q$_DFFE_PP_}
+set start [string first "\\$register " $text]
+if {$start < 0} {
+  error "no register $register in the $module netlist"
+}
+set block [string range $text $start [string first ";" $text $start]]
+regexp {\.SI\(([^)]*)\)} $block -> scan_input
+regexp {\.QN\(([^)]*)\)} $block -> scan_output
+
+# the flip-flop behind takes the chain from the one ahead
+set link ".SI($scan_output)"
+set behind [string first $link $text]
+if {$behind < 0} {
+  error "no scan input on $scan_output behind $register"
+}
+set text [string replace $text $behind [expr {$behind + [string length $link] - 1}] ".SI($scan_input)"]
+
+# own scan input tied low
+set start [string first "\\$register " $text]
+set end [string first ";" $text $start]
+regsub {\.SI\([^)]*\)} [string range $text $start $end] {.SI(1'b0)} block
+set text [string replace $text $start $end $block]
