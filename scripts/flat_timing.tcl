@@ -110,10 +110,39 @@ foreach level $levels {
   }
   puts "NOTE  $level $stage($level).v, parasitics $kind ($spef($level))"
 }
-dict for {instance entry} $::level_partitions {
-  read_spef -path $instance $spef([lindex $entry 0])
+
+# Nets across partition edges
+# A read with -path adds a partition's port net to the network of the top
+# net at its pin, and a read at the top replaces that network with the top's
+# wire alone. Reading the top first would join them, but the reader then
+# drops the partition's coupling caps at its port nodes. Each net that
+# reaches a partition pin is therefore written whole into one more file,
+# coupling caps grounded as the reader grounds them, and that file is read
+# last.
+set joined_file $out/$mode.$corner.joined.spef
+if {[info exists ::env(FLAT_SUMMARY)]} {
+  set joined_file [file rootname $summary_file].joined.spef
 }
-read_spef $spef(kc_slice)
+set pieces [lmap {instance entry} $::level_partitions {string cat $instance = $spef([lindex $entry 0])}]
+if {[catch {exec python3 scripts/join_spef.py $joined_file $spef(kc_slice) {*}$pieces} joiner]} {
+  error "flat_timing: nets across partition edges not joined: $joiner"
+}
+puts "NOTE  $joiner"
+
+# Any message of the reader fails the parasitics verdict below.
+set spef_messages {}
+proc read_parasitics {args} {
+  global spef_messages
+  set result [with_output_to_variable text [list read_spef {*}$args]]
+  foreach line [split [string trim "$text\n[expr {$result eq "1" ? "" : $result}]"] "\n"] {
+    lappend spef_messages [string trim $line]
+  }
+}
+dict for {instance entry} $::level_partitions {
+  read_parasitics -path $instance $spef([lindex $entry 0])
+}
+read_parasitics $spef(kc_slice)
+read_parasitics $joined_file
 
 # Before the top's tree is built its clocks stay ideal, as in its flow.
 set tree [expr {$stage(kc_slice) in {cts route eco final}}]
@@ -165,39 +194,98 @@ if {[info exists ::env(FLAT_EDIT)] && $::env(FLAT_EDIT) ne ""} {
 # Annotation
 # ===========================================================================
 
+verdict kc_slice flat_parasitics/$run [expr {![llength $spef_messages]}] \
+  "[expr {[dict size $::level_partitions] + 2}] SPEF files read, [llength $spef_messages] reader messages [lrange $spef_messages 0 1]"
+
 # Tie cells and unread outputs drive no wire. Any other driver without
-# parasitics means a SPEF that did not match its netlist.
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-set section ""
-set bare {}
-set partial 0
-foreach line [split $annotation "\n"] {
-  if {[regexp {^Found (\d+) (partially )?unannotated} $line -> count part]} {
-    set section [expr {$part ne "" ? "partial" : "none"}]
-    if {$part ne ""} {
-      set partial $count
+# parasitics means a SPEF that did not match its netlist. A driver whose
+# network misses some of its loads is listed apart, each load indented once
+# more.
+proc annotation {} {
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  set section ""
+  set bare {}
+  set partial {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^Found (\d+) (partially )?unannotated} $line -> count part]} {
+      set section [expr {$part ne "" ? "partial" : "none"}]
+      set counts($section) $count
+      continue
     }
-    continue
+    set name [string trim $line]
+    if {$name eq ""} continue
+    if {$section eq "partial"} {
+      if {[regexp {^ \S} $line]} {
+        lappend partial $name
+      }
+      continue
+    }
+    if {$section ne "none"} {
+      error "flat_timing: unparsed annotation line '$line'"
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      error "flat_timing: unparsed annotation line '$line'"
+    }
+    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
+    if {[llength $loads]} {
+      lappend bare $name
+    }
   }
-  set name [string trim $line]
-  if {$section ne "none" || $name eq ""} continue
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
+  if {![info exists counts(partial)] || $counts(partial) != [llength $partial]} {
+    error "flat_timing: partially annotated drivers not listed as counted"
   }
-  if {$pin eq ""} {
-    error "flat_timing: unparsed annotation line '$line'"
-  }
-  set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
-  if {[llength $loads]} {
-    lappend bare $name
-  }
+  list $bare $partial
 }
+
+lassign [annotation] bare partial
 verdict kc_slice flat_annotation/$run [expr {![llength $bare]}] \
   "[llength $bare] loaded drivers without parasitics [lrange $bare 0 2]"
-# The timer keeps one parasitic network a net, so a net that crosses a
-# partition edge is timed with the wire of its driver's level only.
-figure kc_slice flat_crossing/$run "$partial drivers reach loads across a partition edge, timed with their own level's wire only"
+
+# Every top net on a partition pin must be a joined net, and its network
+# must hold the wire that the levels' files give it together.
+set joined_total {}
+set in [open $joined_file]
+foreach {- name total} [regexp -all -line -inline {^\*D_NET (\S+) (\S+)$} [read $in]] {
+  set net [get_nets -quiet $name]
+  if {$net eq ""} {
+    error "flat_timing: joined net $name is not in the netlist"
+  }
+  dict set joined_total [get_full_name $net] $total
+}
+close $in
+set crossing {}
+dict for {instance entry} $::level_partitions {
+  foreach pin [get_pins $instance/*] {
+    set net [$pin net]
+    if {$net ne "NULL"} {
+      dict set crossing [get_full_name $net] $net
+    }
+  }
+}
+set unjoined {}
+set mismatched {}
+set worst_error 0.0
+dict for {name net} $crossing {
+  if {![dict exists $joined_total $name]} {
+    lappend unjoined $name
+    continue
+  }
+  set total [dict get $joined_total $name]
+  set wire [expr {[$net wire_capacitance [sta::cmd_scene] max] * 1e12}]
+  set deviation [expr {abs($wire - $total) / $total}]
+  set worst_error [expr {max($worst_error, $deviation)}]
+  if {$deviation > 1e-3} {
+    lappend mismatched [format "%s %.5f pF of %.5f" $name $wire $total]
+  }
+}
+verdict kc_slice flat_joined/$run [expr {![llength $unjoined] && ![llength $mismatched] && ![llength $partial]}] \
+  [format "%d of %d nets across partition edges joined, %d with wire more than 0.1%% off the levels' sum (worst %.2f%%), %d drivers missing loads %s" \
+    [expr {[dict size $crossing] - [llength $unjoined]}] [dict size $crossing] [llength $mismatched] \
+    [expr {100 * $worst_error}] [llength $partial] [lrange [concat $unjoined $mismatched $partial] 0 2]]
 
 # ===========================================================================
 # Clocks and endpoints
@@ -269,6 +357,7 @@ proc slack_figures {side} {
 set summary [open $summary_file.part w]
 puts $summary "netlists {[lmap level $levels {list $level $stage($level) [lindex [exec sha256sum $build/$level/$stage($level).v] 0]}]}"
 puts $summary "tree $tree"
+puts $summary "joined_nets [dict size $joined_total]"
 
 # Every path counts, from and to the ports too. The five worst endpoints of
 # each check are listed, and their paths written in full.
@@ -393,6 +482,69 @@ foreach clock [lsort [dict keys $top_mean]] {
   verdict kc_slice flat_reference/$clock/$run [expr {![llength $outside]}] \
     [format "port delays count from %s at %s ps, top registers' mean %.1f ps" [join $pins ", "] [join $arrivals ", "] [dict get $top_mean $clock]]
   puts $summary "reference_$clock {$pins}"
+}
+
+# ===========================================================================
+# Change made by joining
+# ===========================================================================
+
+# The top's own file, read again, puts back the networks that the levels'
+# files alone give the nets across partition edges. Every endpoint is timed
+# joined and unjoined, and the changes are compared.
+proc endpoint_slacks {} {
+  set slacks {}
+  foreach pin [sta::endpoints] {
+    dict set slacks [get_full_name $pin] [list [get_property $pin slack_max] [get_property $pin slack_min]]
+  }
+  return $slacks
+}
+
+proc timed {slack} {
+  expr {[string is double -strict $slack] && abs($slack) < 1e6}
+}
+
+set joined_slacks [endpoint_slacks]
+set joined_wns [list [lindex [slack_figures max] 0] [lindex [slack_figures min] 0]]
+set read_before [llength $spef_messages]
+read_parasitics $spef(kc_slice)
+if {[llength $spef_messages] != $read_before} {
+  error "flat_timing: [lindex $spef_messages end]"
+}
+lassign [annotation] - unjoined_partial
+set bare_wire 0
+dict for {name net} $crossing {
+  if {[$net wire_capacitance [sta::cmd_scene] max] == 0.0} {
+    incr bare_wire
+  }
+}
+figure kc_slice unjoined/$run "[llength $unjoined_partial] drivers miss loads, $bare_wire of [dict size $crossing] nets across partition edges are timed without wire"
+puts $summary "unjoined_partial [llength $unjoined_partial]"
+puts $summary "unjoined_bare_wire $bare_wire"
+
+set unjoined_slacks [endpoint_slacks]
+foreach {check side index} {setup max 0 hold min 1} {
+  set unjoined_wns [lindex [slack_figures $side] 0]
+  set low {}
+  set high {}
+  dict for {pin slacks} $joined_slacks {
+    set after [lindex $slacks $index]
+    set before [lindex [dict get $unjoined_slacks $pin] $index]
+    if {![timed $after] || ![timed $before]} continue
+    set change [expr {$after - $before}]
+    if {$low eq "" || $change < [lindex $low 0]} {
+      set low [list $change $pin $after]
+    }
+    if {$high eq "" || $change > [lindex $high 0]} {
+      set high [list $change $pin $after]
+    }
+  }
+  if {$low eq ""} {
+    error "flat_timing: no endpoint with $check slack both joined and unjoined"
+  }
+  figure kc_slice join_change/$check/$run [format "WNS %.1f ps joined, %.1f ps unjoined, endpoint change %+.1f ps (%s, now %.1f ps) to %+.1f ps (%s, now %.1f ps)" \
+    [lindex $joined_wns $index] $unjoined_wns {*}$low {*}$high]
+  puts $summary "${check}_wns_unjoined $unjoined_wns"
+  puts $summary "${check}_join_change {$low $high}"
 }
 
 close $summary
