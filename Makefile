@@ -15,7 +15,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE all ci check model signoff handoff handoff-base handoff-eco
+.PHONY: FORCE all ci check model signoff handoff handoff-views handoff-base handoff-eco
 
 # ===========================================================================
 # RTL by level
@@ -278,13 +278,14 @@ signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb) $(foreach level,
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run -j $(THREADS) signoff/$$level.toml --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
 	done; \
-	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	for build in $(ECO_BUILDS); do \
 	  $(MAKE) $$build || failed="$$failed $$build"; \
 	done; \
 	for config in $(ECO_CONFIGS); do \
 	  $(SIGNOFF) run -j $(THREADS) signoff/$$config.toml --out $(BUILD)/signoff/$${config/./-} || failed="$$failed $$config"; \
 	done; \
+	$(MAKE) handoff-views || failed="$$failed handoff-views"; \
+	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
 
 # ===========================================================================
@@ -346,8 +347,13 @@ endef
 $(eval $(call handoff_rule,base,$(BUILD)/kc_slice,$(BUILD)/kc_bank,$(BUILD)/kc_lookup))
 $(eval $(call handoff_rule,eco,$(HANDOFF_ECO_SLICE),$(HANDOFF_ECO_BANK),$(BUILD)/kc_lookup))
 
-handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
+handoff-views: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 	@$(if $(filter eco,$(HANDOFF_REVISIONS)),true,echo "handoff: ECO revision left out, $(HANDOFF_ECO_SLICE)/final.odb is not built")
+
+# The timing models are then held to the layouts that they were written
+# from, and a missing revision fails that check.
+handoff: handoff-views
+	@$(MAKE) --no-print-directory model-check
 
 include scripts/checks.mk
 include eco/eco.mk

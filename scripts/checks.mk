@@ -9,7 +9,7 @@ TCLSH         ?= tclsh
 CHECK_DIR     := $(BUILD)/checks
 CHECK_LIMIT   := timeout 1800
 CHECK_THREADS := 4
-OWN_CHECKS    := flat-timing scan-shift xcheck targets
+OWN_CHECKS    := flat-timing scan-shift eco-scan xcheck model-check targets
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -153,3 +153,18 @@ targets:
 	  $(call case_failed,$$log,$$case); \
 	done; \
 	exit $$status
+
+# ===========================================================================
+# Scan shift of the late changes
+# ===========================================================================
+
+# Each configuration shifts its chains through its own netlists, with its
+# bad cases (eco/eco.mk).
+ECO_SCANS := kc_bank-eco1-scan kc_slice-eco12-scan kc_slice-eco2-scan
+
+eco-scan:
+	@failed=""; \
+	for scan in $(ECO_SCANS); do $(MAKE) --no-print-directory $$scan || failed="$$failed $$scan"; done; \
+	if [ -n "$$failed" ]; then echo "eco-scan: failed:$$failed"; exit 1; fi
+
+include scripts/model_check.mk
