@@ -60,15 +60,74 @@ The corners are SS at 0.63 V and 100 C (slow), TT at 0.7 V and 25 C
 (typical), and FF at 0.77 V and 0 C (fast). Each timing model is written in
 a session with only its own corner loaded, from a copy of the functional
 constraints without driving cells, so that the chip's own drivers are not
-counted twice. The models leave out the exceptions that name an end point,
-the bounds of the clock-domain crossings among them, which can only make a
-model tighter than the layout.
+counted twice. Every model agrees with the layout that it was written from
+within 0.9 ps at every port and corner of both revisions, pessimism aside
+(Puku-KC Specification, section 9.5).
+
+The slice's timing model holds its clock-to-output delays without the 5%
+derate, and its setup and hold requirements with it. The chip must
+therefore derate the model's cell delays as the slice's own constraints do,
+by 0.95 early and 1.05 late, and must not derate its checks. Without the
+derate, ``lkp_ready`` leaves the slow model 19.8 ps earlier at the latest
+and 18.4 ps later at the earliest than in the layout.
+
+The models carry no path exception. Every path between a port and a
+register is a setup, hold or clock-to-output arc against ``clk`` or
+``ring_clk``. The exceptions of the slice's own constraints and what the
+model holds in their place are given in the following table.
+
+====================================================  ============================================
+Slice constraint                                      Model
+====================================================  ============================================
+no setup from ``scan_en`` and ``test_mode``           no setup arc at either pin, hold arcs against
+                                                      ``clk`` and ``ring_clk``
+each reset within 833.3 ps of every synchroniser      setup and hold arcs, of ``rst_n`` against
+                                                      ``clk`` and of ``ring_rst_n`` against
+                                                      ``ring_clk``
+====================================================  ============================================
+
+The reset bounds of the slice ignore clock latency and have no hold check.
+
+The chip must apply the following constraints in its functional mode, where
+``u_slice`` stands for the slice's instance:
+
+::
+
+    set_case_analysis 0 [get_pins {u_slice/scan_en u_slice/test_mode}]
+    set_max_delay -ignore_clock_latency 631 -to [get_pins u_slice/rst_n]
+    set_max_delay -ignore_clock_latency 775 -to [get_pins u_slice/ring_rst_n]
+    set_false_path -hold -to [get_pins {u_slice/rst_n u_slice/ring_rst_n}]
+
+With the case analysis, no path between ``clk`` and ``ring_clk`` remains at
+the slice's pins, since the hold arcs of ``scan_en`` and ``test_mode`` are
+the only arcs of the model against both clocks.
+
+The reset bounds need values of their own. The model times each reset pin
+as a synchronous input whose setup requirement counts the slice's clock
+latency to the synchroniser as credit, and the timer subtracts that
+requirement from a bound that ends at the model's pin. Each bound is
+833.3 ps less the difference that the model check reports for the pin
+under the slice's own bound, rounded down: 202.1 ps for ``rst_n`` and
+58.1 ps for ``ring_rst_n`` at the slow corner of both revisions, where it
+is largest. The chip's reset paths then keep 430 ps to ``rst_n`` and 402 ps
+to ``ring_rst_n`` at the slow corner, as in the layout. Without a bound,
+the model would accept ``rst_n`` up to 177 ps later than the slice allows.
+With the bounds lifted on both sides, the model is 5.0 ps (``rst_n``) and
+4.2 ps (``ring_rst_n``) pessimistic against the layout.
 
 The kit has one set of extraction rules, so the three SPEF files of a level
 hold the same parasitics. For flat timing the three netlists are read and
 ``kc_slice`` is linked, then the slice's SPEF is read at the top and each
 partition's with ``-path`` for every copy (``u_bank0`` to ``u_bank3`` and
 ``u_lookup``).
+Read in that way, the timer keeps only the top's wire for a net that
+crosses a partition edge, and a driver in a partition sees no wire at all.
+``make flat-timing`` and ``make model-check`` therefore also write every
+such net as one network that holds the wire of each level on it, joined at
+the partition pin (``scripts/join_spef.py``), and read it last. Coupling
+capacitance is grounded at full value, as the timer does for every other
+net. All 1,479 nets of the base revision are joined, and their capacitance
+matches the sum of the levels' files within 0.1%.
 
 The SDC files are the slice's constraints as the timer holds them in each
 sign-off mode, with the case analysis of the mode and the port budgets
@@ -219,29 +278,49 @@ pads over the outline                  15 for VDD (5 columns), 12 for VSS (4 col
                                        in 3 rows
 =====================================  ===================================================
 
-The static IR drop of the slice is held within 3% of the supply, 0.5% inside
-each partition and 2.5% in the top grid. The base revision drops 1.89% in the
-top grid, 0.37% in a bank and 0.12% in the lookup/replay partition. The
-chip's drop down to the bumps comes on top of this.
-
 The power of the slice at the worst-case frame rate is given in the
 following table. It was measured by sign-off at the typical corner over the
 workload run of the testbench, in which a lookup arrives in every cycle.
+Two bases are given. On the specified basis every memory macro draws the
+specified 2 mW (single-port) or 3 mW (1R1W). On the partition basis, on which
+each bank is signed off alone, a macro draws the power that its timing view
+states at the workload and the specified figure on top of it.
 
-==================================  ==========
-Part                                Power
-==================================  ==========
-slice in all                        83.8 mW
-four key banks                      74.4 mW
-lookup/replay partition             4.6 mW
-top cells and clock tree            4.8 mW
-==================================  ==========
+==================================  ===============  ===============
+Part                                Specified basis  Partition basis
+==================================  ===============  ===============
+slice in all                        83.8 mW          216.3 mW
+four key banks                      74.4 mW          206.9 mW
+lookup/replay partition             4.6 mW           4.6 mW
+top cells and clock tree            4.8 mW           4.8 mW
+==================================  ===============  ===============
 
-Each bank counts 16 mW for its six macros (2 mW for each single-port and
-3 mW for each 1R1W macro) and 2.6 mW for its cells, and the lookup/replay
-partition counts the power of its own run. Only the top's cells are
-simulated at the slice, and without cell delays, so glitch power is left
-out.
+A bank draws 2.6 mW in its cells on both bases, 16.0 mW in its six macros on
+the specified basis, and 33.1 mW more on the partition basis. The slice's
+own sign-off counts each bank at 18.6 mW and the lookup/replay partition at
+4.6 mW, so the slice is signed off on the specified basis. Only the top's
+cells are simulated at the slice, and without cell delays, so glitch power
+is left out.
+
+The static IR drop of the slice is held within 3% of the supply, 0.5% inside
+each partition and 2.5% in the top grid. The drop of each level, and the
+basis that its sign-off used, are given in the following table.
+
+==============================  ===============  =========  ====================  =======
+Level                           Sign-off basis   Drop       Drop, specified       Share
+                                                            basis
+==============================  ===============  =========  ====================  =======
+top grid of the slice           specified        1.89%      1.89%                 2.5%
+key bank                        partition        0.37%      at most 0.37%         0.5%
+lookup/replay partition         no macros        0.12%      0.12%                 0.5%
+==============================  ===============  =========  ====================  =======
+
+A bank's drop on the specified basis is at most the 0.37% of its sign-off,
+because every load current of the specified basis is at most that of the
+partition basis, and the drop at each node of the grid grows with every
+load current. A bank's drop and the top grid's add to at most 2.26%. The
+chip's drop down to the bumps comes on top of this. The ECO revision draws
+the same power and drops the same as the base to the figures given.
 
 ============
 8. Estimates
@@ -258,5 +337,5 @@ following rest on it and are estimates:
   macro pins.
 
 The power and the IR drop rest on the specified macro power of 2 mW for each
-single-port and 3 mW for each 1R1W macro, not on a model of the macros, and
-are estimates too.
+single-port and 3 mW for each 1R1W macro, and on a bank's partition basis
+also on the power that the macros' views state, and are estimates too.

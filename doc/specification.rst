@@ -716,10 +716,40 @@ total       3.0%    21.0 mV
 Macro power for the drop is 2 mW for each single-port macro and 3 mW for each
 1R1W macro. That is 16 mW for a bank and 64 mW for the slice, or 1.83 W/mm2
 over the die before any logic, and 91 mA at 0.7 V. The logic power comes from
-the workload run (to be measured). Sign-off measures 0.25% in the bank and
-0.13% in the lookup/replay partition (run records Key bank to the final layout
-and sign-off, Lookup/replay partition to the final layout and sign-off). The
-drop of the top grid is to be measured.
+the workload run of the testbench at the typical corner.
+
+Sign-off counts the power of a level on one of two bases, because a
+partition is signed off alone and the top sees each partition as one
+figure. On the specified basis every macro draws its specified figure and
+the cells draw their power at the workload. At a partition, sign-off reads
+the workload power that each macro's own timing view states and adds the
+specified figure of the partition's limits to every macro, so a bank is
+signed off at the sum of both (the partition basis). The top's
+configuration gives each bank 18.6 mW, which is the specified 16 mW of its
+macros and the 2.6 mW of its cells from the bank's own run, and the
+lookup/replay partition its own run's 4.6 mW, so the top is signed off on
+the specified basis. The figures of the sign-off run of release 1.0.1 are
+given in the following table.
+
+==================  =================  ==========  ===========  ================
+Level               Sign-off basis     Power       Drop         Drop, specified
+                                                                basis
+==================  =================  ==========  ===========  ================
+kc_bank             partition          51.7 mW     0.37%        at most 0.37%
+kc_lookup           cells only         4.6 mW      0.12%        0.12%
+kc_slice top grid   specified          83.8 mW     1.89%        1.89%
+==================  =================  ==========  ===========  ================
+
+A bank's 51.7 mW holds 2.6 mW of cells, 33.1 mW that the macros' views
+state and 16.0 mW of specified macro power. Its drop on the specified basis
+is at most its sign-off drop, because the grid is a resistive network fed
+at fixed voltages, in which the drop at every node grows with every load
+current, and no current on the specified basis exceeds its current on the
+partition basis. The lookup/replay partition has no macro, so both bases
+are the same there. The slice draws 83.8 mW on the specified basis and
+216.3 mW with every bank on the partition basis (4 x 51.7 mW, 4.6 mW and
+4.8 mW of top cells). The drops of a bank and of the top grid add to at most
+2.26% against the 3% limit, each within its share.
 
 The top grid is fed from source points on M9 that stand for the chip's bump
 array. Each point lies under a bump pad about 16 um wide, and the points of
@@ -854,6 +884,70 @@ final layout and sign-off). The lookup/replay partition has 47.5 ps, 9.7 ps
 and 11.5 ps (run record Lookup/replay partition to the final layout and
 sign-off), and its latency is to be measured. The budgets have not yet been
 compared with the top's flat timing.
+
+9.5 Timing Models
+-----------------
+
+The chip times the slice by its timing model alone, so every model of the
+hand-off is compared with the layout that it was written from, at the slow,
+typical and fast corners in the functional mode (``make model-check``). The
+layout is the level's hand-off netlist with its SPEF. The slice is timed
+flat with the partitions' netlists and SPEF, and every net that crosses a
+partition edge is joined at the partition pin into one parasitic network.
+The model is timed as one instance in a wrapper whose ports carry the names
+of its pins.
+
+Both sides are timed with the level's functional constraints without
+driving cells, as the models were written, and with propagated clocks. The
+constraints are read before the clocks are propagated, so that the port
+delays count from the clock port on both sides and not from a register of
+the level, which the wrapper does not have. Both sides then carry the same
+port delays, derates and uncertainties, and at every port the model's slack
+less the layout's slack is the model's own error. It is taken on the worst
+path of each figure in the following table.
+
+==========================  =======  =========================
+Figure                      Ports    Worst path
+==========================  =======  =========================
+setup requirement           inputs   from the port, late
+hold requirement            inputs   from the port, early
+clock to output, maximum    outputs  to the port, late
+clock to output, minimum    outputs  to the port, early
+==========================  =======  =========================
+
+A model may be pessimistic at any port. It may be optimistic by at most
+2 ps. The largest optimism measured is 0.9 ps, at the setup requirement of
+``scan_in[21]`` in the ECO revision's slice model at the slow corner. It
+arises where the slice model sees a partition pin as a lumped load and the
+layout has the joined wire. The partition models stay within 0.3 ps of
+their layouts, which is the interpolation of their tables between index
+points and their rounding to 0.01 ps. The tolerance leaves about twice the
+largest figure, so that a rebuild with slightly different wires passes, and
+it is 0.24% of the clock period.
+
+Each class of port is treated as given in the following table.
+
+==========================================  ================================================
+Ports                                       Treatment
+==========================================  ================================================
+``clk``, ``ring_clk``                       clock sources, not compared. Their latency is
+                                            part of every other figure.
+scan ports and ``test_mode``                compared as data ports, because the models are
+                                            written with scan enable and test mode free
+``rst_n`` and ``ring_rst_n`` of the slice   compared with the slice's reset bound lifted on
+                                            both sides
+setup at ``scan_en`` and ``test_mode`` of   removed by the slice's own false path on both
+the slice                                   sides, and left out of the model
+a port without a timed path on either side  listed (``req_group`` of the base key bank,
+                                            unread until ECO 1)
+a timed path on one side only               failure
+==========================================  ================================================
+
+The models carry no path exception, and the constraints that the chip must
+apply in their place are given in the Puku-KC Integration Notes, section 2.
+Each table is exercised at one point, with an input and clock slew of 0 and
+the constraints' 10 fF load, and the shift mode, which has no handed-off
+model, is not compared.
 
 =================
 10. Size and Ways
