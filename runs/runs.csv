@@ -80,3 +80,9 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,instances,dens
 2026-12-26,kc_bank_eco1,final,49.4,0.0,13.6,,0,941.4,6435,0.535,2026-12-26-signoff-both-revisions.rst
 2026-12-26,kc_slice_eco12,final,64.8,0.0,11.7,,0,1318.3,11256,0.118,2026-12-26-signoff-both-revisions.rst
 2026-12-26,kc_slice_eco2,final,64.8,0.0,11.7,,0,1318.3,11256,0.118,2026-12-26-signoff-both-revisions.rst
+2026-12-26,kc_bank,final,50.4,0.0,13.6,,0,937.6,6411,0.533,2026-12-26-release-1.0.1-signoff.rst
+2026-12-26,kc_lookup,final,38.0,0.0,12.0,,0,1392.7,9512,0.644,2026-12-26-release-1.0.1-signoff.rst
+2026-12-26,kc_slice,final,64.8,0.0,13.8,,0,1312.5,11210,0.117,2026-12-26-release-1.0.1-signoff.rst
+2026-12-26,kc_bank_eco1,final,49.4,0.0,13.6,,0,941.4,6435,0.535,2026-12-26-release-1.0.1-signoff.rst
+2026-12-26,kc_slice_eco12,final,64.8,0.0,11.7,,0,1318.3,11256,0.118,2026-12-26-release-1.0.1-signoff.rst
+2026-12-26,kc_slice_eco2,final,64.8,0.0,11.7,,0,1318.3,11256,0.118,2026-12-26-release-1.0.1-signoff.rst
