@@ -16,7 +16,9 @@ Specification, section 7), by a reviewer who had only the requirements and
 that section, at its first sizing of 152 rows and 1,653 sites. Cases E1 to
 E4 are hazards of ECO 1 (Puku-KC Specification, section 12.1), worked
 through when the change was designed, and cases E5 to E8 are those of ECO 2
-(section 12.2). The plan was
+(section 12.2). Findings H1 to H8 come from a reading of release 1.0 for
+what chip integration needs to take its hand-off, and are fixed in release
+1.0.1 (Puku-KC Releases). The plan was
 changed for each fault, and the Puku-KC Specification and the Puku-KC
 Interface state the result. The last column names the testbench runs, the
 models, the floorplan check (the script in CI that holds the placed design to
@@ -360,3 +362,78 @@ The findings and cases are listed in the following table.
      - ``multi_hit`` (each reset alone in mid-traffic, a read in the first
        ring cycle after the core reset and right after the first ENUM after
        the ring reset)
+   * - H1
+     - The chip times the slice by its timing models, and sign-off does not
+       compare a model with its layout, so a model faster than its layout
+       would hide a miss at the chip. The integration notes also said that
+       the exceptions left out of the models could only make them tighter,
+       but the slice model accepts ``rst_n`` up to 177 ps later than the
+       slice's reset bound allows.
+     - serious
+     - Every model of both revisions is compared with its layout at three
+       corners, and may be at most 2 ps optimistic (Puku-KC Specification,
+       section 9.5). The worst is 0.9 ps. The integration notes give the
+       reset bounds, case analysis and derate that the chip must apply.
+     - ``make model-check`` in ``make own-checks`` and ``make handoff``,
+       three bad cases (an output arc 10% faster, a setup 20 ps shorter, a
+       hold arc removed)
+   * - H2
+     - 1,479 nets cross a partition edge, and the flat timing said that they
+       were timed with their own level's wire. The timer keeps one network
+       per net and the top's SPEF replaced the partitions' part, so 1,035 of
+       them were timed with no wire at all.
+     - moderate
+     - Each such net is joined at the partition pin into one network and
+       read last. Joining moves an endpoint by at most -59.0 ps of setup and
+       -24.6 ps of hold, and the worst slacks by 0.05 ps.
+     - ``make flat-timing`` (``flat_joined`` and ``join_change``), bad case
+       of one net left unjoined
+   * - H3
+     - The ECO revision's top shifted its chains through the base bank
+       netlists, so a new bank flip-flop left off its chain inside the top
+       would not be seen there.
+     - moderate
+     - Each ECO configuration shifts its own netlists, and every new scan
+       flip-flop is checked at its place in its chain (22 in the ECO
+       revision's top). The new synchroniser stages must stay off the
+       chains.
+     - ``make kc_slice-eco12``, ``kc_slice-eco2``, ``kc_bank-eco1`` and
+       ``make eco-scan``, five bad cases
+   * - H4
+     - The bad cases of the ECO 2 equivalence proof were made by hand and
+       not kept, so the build never showed that proof failing.
+     - minor
+     - Four kept bad cases, a new gate inverted or a new register's input
+       tied low in each ECO netlist, run after each pass and must not be
+       equivalent.
+     - ``LEVEL-REV-equiv`` of every ECO configuration
+   * - H5
+     - The README gave a bank at 51.7 mW beside a slice at 83.8 mW that
+       counts each bank at 18.6 mW, and no basis for either.
+     - minor
+     - Each level's power and drop are given with the basis of its
+       sign-off, the slice's power on both bases, and each drop on the
+       specified basis (Puku-KC Specification, section 8).
+     - sign-off ``power`` and ``ir`` of every level
+   * - H6
+     - Sign-off's DRC draws a sample of windows in each run: 36 of a bank's
+       45, 58 of the slice's 288.
+     - moderate
+     - Sign-off's DRC was run again with other seeds on every level of both
+       revisions, and the windows drawn are recorded. The slice's windows
+       were not all drawn (run record DRC windows of both revisions).
+     - sign-off ``drc`` with ``--seed``, ``scripts/drc_windows.py``
+   * - H7
+     - Release 1.0 needed a repeated run of the two ECO tops to reach SIGNOFF
+       PASS.
+     - minor
+     - One ``make signoff`` and one ``make handoff`` from a clean checkout
+       of the release commit.
+     - run record Release 1.0.1 sign-off
+   * - H8
+     - No record said which commit each release is and which run signs it
+       off.
+     - minor
+     - Puku-KC Releases lists each release with its commit, changes, run
+       and open items, and the README names the current release.
+     - ``doc/releases.rst``

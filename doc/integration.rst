@@ -16,10 +16,10 @@ implementation in the Puku-KC Specification.
 The slice routes signals on M1 to M7 and uses M8 and M9 for its power grid
 alone. The chip routes no signal across the slice.
 
-The figures in these notes were measured on the base revision at the
-specified outline, the build of the run record Floorplan at the specified
-outline and of the sign-off runs recorded with it. Its views were
-written by ``make handoff`` and timed flat by ``make flat-timing``.
+The figures in these notes were measured on release 1.0.1, in the sign-off
+run of its run record Release 1.0.1 sign-off. Its views were written by
+``make handoff``, compared with their layouts by ``make model-check`` and
+timed flat by ``make flat-timing``.
 
 =================
 2. Hand-off Views

@@ -1129,7 +1129,8 @@ kc_bank-eco1-views       abstract and timing views of the edited bank
 kc_bank-eco1-equiv       edited netlist against the patched RTL
 kc_bank-eco1-count       cells added, removed, moved and resized, at most 1% of the
                          base level's placed instances
-kc_bank-eco1-scan        shift through every chain of the edited netlist
+kc_bank-eco1-scan        shift through every chain of the edited netlist, every
+                         new scan flip-flop checked at its place, and the bad cases
 eco1-bench               every run of the revision's bench on the patched RTL
 kc_bank-eco1             all of the above but the bench
 =======================  ==============================================================
@@ -1244,10 +1245,44 @@ kc_slice-eco2-equiv      edited netlist against the patched RTL
 kc_slice-eco2-count      cells added, removed, moved and resized, at most 1% of the
                          base top's placed instances
 kc_slice-eco2-scan       shift through every chain of the edited netlist and the
-                         partitions' netlists
+                         revision's partition netlists, every new scan flip-flop
+                         checked at its place, and the bad cases
 eco2-bench               every run of the revision's bench on the patched RTL
 kc_slice-eco2            the equivalence, count and scan targets
 =======================  ==============================================================
+
+The scan shift of a revision runs its own netlists, the edited level and
+the partitions that the revision takes, so the ECO revision's top shifts
+its chains through the four ECO 1 banks. Every flip-flop that a change adds
+is found against the base netlists. Each new scan flip-flop must hold a
+``scan_in`` bit that differs from its neighbours at exactly its place in
+the chain, and pass it to ``scan_out`` after the rest of the chain, and
+each new synchroniser stage must be a plain flip-flop off the chains. The
+places of the new scan flip-flops are given in the following table, where a
+bank register stands in chains 1, 5, 9 and 13 or 2, 6, 10 and 14 of the
+slice, one for each bank.
+
+==================================  ======  ==========  ======================================
+Register                            Chain   Place       Between
+==================================  ======  ==========  ======================================
+``s3_group``                        bank 1  256 of 315  ``u_hash.g_row[0].row_bits[26]``,
+                                                        ``u_hash.g_row[2].row_bits[44]``
+``s4_group``                        bank 1  270 of 315  ``u_hash.g_row[6].row_bits[44]``,
+                                                        ``u_hash.g_row[5].row_bits[44]``
+``s5_group``                        bank 1  236 of 315  ``s3_addr[30]``,
+                                                        ``u_hash.g_row[0].row_bits[45]``
+``s6_flag_miss[0]``                 bank 2  164 of 314  ``s5_key_id[1]``, ``s6_counter[38]``
+``s6_flag_miss[1]``                 bank 2  132 of 314  ``s6_entry[3]``, ``s5_tag_data[111]``
+``u_install.multi_hit_q``           24      183 of 323  ``u_install.queue_addr_q[147]``,
+                                                        ``u_install.errors_q[0]``
+``u_ring_node.multi_hit_mask_q``    26      27 of 289   ``u_ring_node.frame_write_q``,
+                                                        ``u_ring_node.frame_reg_q[2]``
+==================================  ======  ==========  ======================================
+
+Each check of a revision has bad cases that must fail: a new flip-flop
+taken off its chain or with its scan enable held low, and for the
+equivalence a new gate inverted or a new register's input tied low, which
+end as not equivalent.
 
 The edit's figures in the sign-off run of both revisions are given in the
 following table. Slack is that of sign-off on the extracted final layout,
