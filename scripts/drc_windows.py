@@ -12,6 +12,7 @@
 # edge.
 
 import math
+import multiprocessing
 import re
 import sys
 from pathlib import Path
@@ -100,7 +101,7 @@ def drawn(grid, folder):
     windows = set()
     files = sorted(Path(folder).glob("window*.gds"))
     if not files:
-        sys.exit(f"drc_windows: {folder} holds no window cuts")
+        raise ValueError(f"drc_windows: {folder} holds no window cuts")
     for path in files:
         layout = db.Layout()
         layout.read(str(path))
@@ -116,7 +117,7 @@ def drawn(grid, folder):
                     ys.append(shape.center().y * layout.dbu)
                 shapes.next()
         if len(xs) < 100:
-            sys.exit(f"drc_windows: {path} holds too few small shapes to place it by")
+            raise ValueError(f"drc_windows: {path} holds too few small shapes to place it by")
         # The cut also holds the tap cell nearest to its window, which can
         # lie outside it, so the extremes are read a few shapes in.
         xs.sort()
@@ -125,7 +126,7 @@ def drawn(grid, folder):
         middle = ((xs[skip] + xs[-1 - skip]) / 2, (ys[skip] + ys[-1 - skip]) / 2)
         windows.add((min(grid.columns - 1, int(middle[0] // grid.dx)), min(grid.rows - 1, int(middle[1] // grid.dy))))
     if len(windows) != len(files):
-        sys.exit(f"drc_windows: {len(files)} cuts in {folder} fall in {len(windows)} windows")
+        raise ValueError(f"drc_windows: {len(files)} cuts in {folder} fall in {len(windows)} windows")
     return windows
 
 
@@ -139,8 +140,12 @@ def main():
     covered = set()
     print(f"die {die[0]} x {die[1]} um, {grid.columns} x {grid.rows} windows of {grid.dx:.3f} x {grid.dy:.3f} um, "
           f"{len(wanted)} to cover")
-    for folder in sys.argv[2:]:
-        windows = drawn(grid, folder)
+    try:
+        with multiprocessing.Pool(4) as pool:
+            runs = pool.starmap(drawn, [(grid, folder) for folder in sys.argv[2:]])
+    except ValueError as error:
+        sys.exit(str(error))
+    for folder, windows in zip(sys.argv[2:], runs):
         new = (windows & wanted) - covered
         covered |= windows
         print(f"run {folder}: {len(windows)} windows, {len(new)} new, "
@@ -150,4 +155,5 @@ def main():
           + (": " + " ".join(f"{column},{row}" for column, row in missing) if missing else ""))
 
 
-main()
+if __name__ == "__main__":
+    main()
