@@ -1,0 +1,103 @@
+################
+Puku-KC Releases
+################
+
+===============
+1. Release List
+===============
+
+Each release of Puku-KC holds the base revision and the ECO revision
+(Puku-KC Specification, section 12). The releases are listed in the
+following table with the commit of each release, the run that signs it
+off and the run records that give its figures.
+
+=======  ========  ====================  ==========================================
+Release  Commit    Sign-off run          Run records
+=======  ========  ====================  ==========================================
+1.0      97860cd   ``make signoff`` of   Sign-off of both revisions
+                   5b1adb6, two ECO
+                   tops repeated after
+                   a575e4a
+1.0.1    f7a70d5   ``make signoff`` and  Release 1.0.1 sign-off, DRC windows
+                   ``make handoff`` of   of both revisions
+                   f7a70d5
+=======  ========  ====================  ==========================================
+
+==============
+2. Release 1.0
+==============
+
+Release 1.0 is the first hand-off of the design at the specified outline:
+the key bank at 89.478 x 41.85 um, the lookup/replay partition at
+23.976 x 95.58 um and the slice at 238.464 x 119.34 um, with ECO 1 in the
+key bank and ECO 2 at the top as scripted edits of the routed databases,
+and ECO 2 alone on the base top as a third configuration.
+
+One ``make THREADS=12 signoff`` from a clean checkout of commit 5b1adb6
+gave SIGNOFF PASS at ``kc_bank`` (29 checks), ``kc_lookup`` (28),
+``kc_slice`` (30) and ``kc_bank-eco1`` (30), and the project's own checks
+passed. The two ECO tops failed the drop check, on bump source points of the
+former outline, and the record check, which had no rows for them. Commit
+a575e4a mended both, and the whole sign-off of each ECO top, repeated on the
+same build, gave SIGNOFF PASS (31 checks). The release commit 97860cd
+added the records and documents of that run.
+
+The following stayed open at release 1.0:
+
+* The single ``make signoff`` run did not give SIGNOFF PASS for the two ECO
+  tops by itself.
+* The timing models were not compared against the layouts.
+* The flat timing timed nets across a partition edge with part of their
+  wire.
+* In the ECO revision the top's scan shift ran the base bank netlists.
+* The hand-made bad cases of the ECO 2 equivalence proof were not kept.
+* DRC ran on the windows that one sign-off run draws.
+* The power figures of the levels were given without their bases.
+* Macro timing rests on typical-only views with a 10% derate.
+* ECO 1 awaits the customer's security approval.
+
+After the release, commits d2f2dc6, 1c85af7 and c9844b7 joined the
+preambles of the hand-off scripts and the reroute and count steps of the
+two ECO edits. Both wrote the same files as before, byte for byte.
+
+================
+3. Release 1.0.1
+================
+
+Release 1.0.1 is a patch release. The RTL, the patches in ``eco/`` and the
+base and ECO layouts are those of release 1.0, and the checks below found no
+fault in them. It adds the following:
+
+* ``make model-check`` holds every timing model of both revisions to the
+  layout that it was written from, at the slow, typical and fast corners.
+  It is run by ``make own-checks`` and ``make handoff``.
+* The flat timing joins the wire of both levels on every net that crosses
+  a partition edge, and records the worst change of slack that this makes.
+* The scan shift of each ECO configuration runs its own netlists and checks
+  every new scan flip-flop at its place in its chain.
+* Both ECO equivalence proofs run kept bad cases.
+* The power and drop of each level are given with their basis.
+* Sign-off's DRC was run again with other seeds on the GDS of every level of
+  both revisions.
+
+One ``make THREADS=12 signoff`` and one ``make THREADS=12 handoff`` from a
+clean checkout of commit f7a70d5, with an empty build folder and the
+locked limits beside the checkout, gave SIGNOFF PASS at ``kc_bank`` (29
+checks), ``kc_lookup`` (28), ``kc_slice`` (30), ``kc_bank-eco1`` (30),
+``kc_slice-eco12`` (31) and ``kc_slice-eco2`` (31) in the one run, and the
+project's own checks and the hand-off's model check passed. Every final DEF
+and netlist equals that of release 1.0. The worst optimism of a timing model
+is 0.9 ps, against 2 ps. Joining the nets across partition edges moved no
+worst slack of the flat timing by more than 0.05 ps. The commits after
+f7a70d5 add the records of these runs and of the DRC seeds.
+
+The following stays open at release 1.0.1:
+
+* Sign-off's DRC has drawn every window of both revisions' partitions, but
+  only 196 of the base slice's 248 windows that hold a top-level wire or
+  a partition edge, and 195 of the ECO revision's.
+* The timing models were compared at one slew and load point of each
+  table, in the functional mode only.
+* Macro timing rests on typical-only views with a 10% derate, and power and
+  drop on the specified macro power and the views' power.
+* ECO 1 awaits the customer's security approval.
