@@ -84,6 +84,7 @@ if {[info exists ::env(FLAT_ESTIMATE)]} {
 # ===========================================================================
 
 source scripts/pending.tcl
+source scripts/flat_parasitics.tcl
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set run $mode/$corner
@@ -112,37 +113,12 @@ foreach level $levels {
 }
 
 # Nets across partition edges
-# A read with -path adds a partition's port net to the network of the top
-# net at its pin, and a read at the top replaces that network with the top's
-# wire alone. Reading the top first would join them, but the reader then
-# drops the partition's coupling caps at its port nodes. Each net that
-# reaches a partition pin is therefore written whole into one more file,
-# coupling caps grounded as the reader grounds them, and that file is read
-# last.
 set joined_file $out/$mode.$corner.joined.spef
 if {[info exists ::env(FLAT_SUMMARY)]} {
   set joined_file [file rootname $summary_file].joined.spef
 }
-set pieces [lmap {instance entry} $::level_partitions {string cat $instance = $spef([lindex $entry 0])}]
-if {[catch {exec python3 scripts/join_spef.py $joined_file $spef(kc_slice) {*}$pieces} joiner]} {
-  error "flat_timing: nets across partition edges not joined: $joiner"
-}
-puts "NOTE  $joiner"
-
-# Any message of the reader fails the parasitics verdict below.
-set spef_messages {}
-proc read_parasitics {args} {
-  global spef_messages
-  set result [with_output_to_variable text [list read_spef {*}$args]]
-  foreach line [split [string trim "$text\n[expr {$result eq "1" ? "" : $result}]"] "\n"] {
-    lappend spef_messages [string trim $line]
-  }
-}
-dict for {instance entry} $::level_partitions {
-  read_parasitics -path $instance $spef([lindex $entry 0])
-}
-read_parasitics $spef(kc_slice)
-read_parasitics $joined_file
+set parts [dict map {instance entry} $::level_partitions {set spef([lindex $entry 0])}]
+puts "NOTE  [read_joined_parasitics $joined_file $spef(kc_slice) $parts]"
 
 # Before the top's tree is built its clocks stay ideal, as in its flow.
 set tree [expr {$stage(kc_slice) in {cts route eco final}}]
@@ -196,50 +172,6 @@ if {[info exists ::env(FLAT_EDIT)] && $::env(FLAT_EDIT) ne ""} {
 
 verdict kc_slice flat_parasitics/$run [expr {![llength $spef_messages]}] \
   "[expr {[dict size $::level_partitions] + 2}] SPEF files read, [llength $spef_messages] reader messages [lrange $spef_messages 0 1]"
-
-# Tie cells and unread outputs drive no wire. Any other driver without
-# parasitics means a SPEF that did not match its netlist. A driver whose
-# network misses some of its loads is listed apart, each load indented once
-# more.
-proc annotation {} {
-  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
-  set section ""
-  set bare {}
-  set partial {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^Found (\d+) (partially )?unannotated} $line -> count part]} {
-      set section [expr {$part ne "" ? "partial" : "none"}]
-      set counts($section) $count
-      continue
-    }
-    set name [string trim $line]
-    if {$name eq ""} continue
-    if {$section eq "partial"} {
-      if {[regexp {^ \S} $line]} {
-        lappend partial $name
-      }
-      continue
-    }
-    if {$section ne "none"} {
-      error "flat_timing: unparsed annotation line '$line'"
-    }
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      set pin [get_ports -quiet $name]
-    }
-    if {$pin eq ""} {
-      error "flat_timing: unparsed annotation line '$line'"
-    }
-    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
-    if {[llength $loads]} {
-      lappend bare $name
-    }
-  }
-  if {![info exists counts(partial)] || $counts(partial) != [llength $partial]} {
-    error "flat_timing: partially annotated drivers not listed as counted"
-  }
-  list $bare $partial
-}
 
 lassign [annotation] bare partial
 verdict kc_slice flat_annotation/$run [expr {![llength $bare]}] \

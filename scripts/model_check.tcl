@@ -21,6 +21,7 @@ set checks {setup hold late early}
 set tolerance 2.0
 
 source scripts/pending.tcl
+source scripts/flat_parasitics.tcl
 
 # ===========================================================================
 # Report of every model and corner (tclsh)
@@ -143,27 +144,15 @@ if {$side eq "layout"} {
 
   set spef [need $handoff/spef/${level}_$corner.spef]
   if {$level eq "kc_slice"} {
-    set parts {}
-    dict for {instance entry} $::level_partitions {
-      set part_spef [need $handoff/spef/[lindex $entry 0]_$corner.spef]
-      read_spef -path $instance $part_spef
-      lappend parts $instance=$part_spef
-    }
-    read_spef $spef
-
-    # The timer keeps one parasitic network a net, so a net across a
-    # partition edge would keep the wire of one level only, and the slice
-    # model would look up to 33 ps optimistic at the partitions' scan ports.
-    # Those nets are joined whole and read last.
-    set joined $out/kc_slice.$corner.joined.spef
-    if {[catch {exec python3 scripts/join_spef.py $joined $spef {*}$parts} joiner]} {
-      error "model_check: nets across partition edges not joined: $joiner"
-    }
-    figure $level joined/$run $joiner
-    read_spef $joined
+    # Without the joined nets across partition edges the slice model would
+    # look up to 33 ps optimistic at the partitions' scan ports.
+    set parts [dict map {instance entry} $::level_partitions {need $handoff/spef/[lindex $entry 0]_$corner.spef}]
+    figure $level joined/$run [read_joined_parasitics $out/kc_slice.$corner.joined.spef $spef $parts]
   } else {
-    read_spef $spef
+    read_parasitics $spef
   }
+  verdict $level parasitics/$run [expr {![llength $spef_messages]}] \
+    "[llength $spef_messages] reader messages [lrange $spef_messages 0 1]"
 }
 
 # ===========================================================================
@@ -256,34 +245,11 @@ foreach clock [all_clocks] {
 # Annotation
 # ===========================================================================
 
-# Tie cells and unread outputs drive no wire. Any other driver without
-# parasitics, or with loads outside them, means a SPEF that does not match
-# its netlist.
+# Tie cells and unread outputs drive no wire. A driver without parasitics,
+# or one whose network misses loads, means a SPEF that does not match its
+# netlist.
 if {$side eq "layout"} {
-  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-  set section ""
-  set bare {}
-  set partial {}
-  foreach line [split $annotation "\n"] {
-    if {[regexp {^Found (\d+) (partially )?unannotated} $line -> count part]} {
-      set section [expr {$part ne "" ? "partial" : "none"}]
-      continue
-    }
-    set name [string trim $line]
-    if {$name eq ""} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      set pin [get_ports -quiet $name]
-    }
-    if {$pin eq "" || $section eq ""} {
-      error "model_check: unparsed annotation line '$line'"
-    }
-    if {$section eq "partial"} {
-      lappend partial $name
-    } elseif {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]]} {
-      lappend bare $name
-    }
-  }
+  lassign [annotation] bare partial
   verdict $level annotation/$run [expr {![llength $bare] && ![llength $partial]}] \
     [string trim "[llength $bare] loaded drivers without parasitics, [llength $partial] partly annotated [lrange [concat $bare $partial] 0 2]"]
 }
