@@ -86,3 +86,7 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,instances,dens
 2026-12-26,kc_bank_eco1,final,49.4,0.0,13.6,,0,941.4,6435,0.535,2026-12-26-release-1.0.1-signoff.rst
 2026-12-26,kc_slice_eco12,final,64.8,0.0,11.7,,0,1318.3,11256,0.118,2026-12-26-release-1.0.1-signoff.rst
 2026-12-26,kc_slice_eco2,final,64.8,0.0,11.7,,0,1318.3,11256,0.118,2026-12-26-release-1.0.1-signoff.rst
+2026-12-26,kc_bank,drc_seeds,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_bank_eco1,drc_seeds,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,drc_seeds,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice_eco12,drc_seeds,,,,,0,,,,2026-12-26-drc-windows.rst
