@@ -89,7 +89,9 @@ project's own checks and the hand-off's model check passed. Every final DEF
 and netlist equals that of release 1.0. The worst optimism of a timing model
 is 0.9 ps, against 2 ps. Joining the nets across partition edges moved no
 worst slack of the flat timing by more than 0.05 ps. The commits after
-f7a70d5 add the records of these runs and of the DRC seeds.
+f7a70d5 add the records of these runs and of the DRC seeds, and give the
+flat timing and the model check one shared file for reading the joined
+parasitics, which left their figures the same.
 
 The following stays open at release 1.0.1:
 
