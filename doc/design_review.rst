@@ -420,8 +420,10 @@ The findings and cases are listed in the following table.
        45, 58 of the slice's 288.
      - moderate
      - Sign-off's DRC was run again with other seeds on every level of both
-       revisions, and the windows drawn are recorded. The slice's windows
-       were not all drawn (run record DRC windows of both revisions).
+       revisions until every window of each partition and every window
+       of each slice top that holds a top-level wire or a partition edge
+       had been drawn, 248 of 248 on each top with 32 seeds, with no
+       judged marker (run record DRC windows of both revisions).
      - sign-off ``drc`` with ``--seed``, ``scripts/drc_windows.py``
    * - H7
      - Release 1.0 needed a repeated run of the two ECO tops to reach SIGNOFF

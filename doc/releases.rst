@@ -91,13 +91,24 @@ is 0.9 ps, against 2 ps. Joining the nets across partition edges moved no
 worst slack of the flat timing by more than 0.05 ps. The commits after
 f7a70d5 add the records of these runs and of the DRC seeds, and give the
 flat timing and the model check one shared file for reading the joined
-parasitics, which left their figures the same.
+parasitics. A whole ``make flat-timing`` and ``make model-check`` after that
+change, on a build of the same layouts, gave flat timing summaries equal byte
+for byte to those of the release run, and the same table of model
+differences; the table's only changed lines name the commit at which the
+hand-off that it read was written.
+
+Sign-off's DRC was run again with other seeds on the layouts of this
+release until every window of each partition's GDS and every window of
+each slice top's GDS that holds a top-level wire or a partition edge had
+been drawn: 248 of 248 on each slice top with 32 seeds, and no marker that
+sign-off judges (run record DRC windows of both revisions). The runs read
+the release's DEF and LEF files, and GDS files that differ from the
+release run's only in their date fields.
 
 The following stays open at release 1.0.1:
 
-* Sign-off's DRC has drawn every window of both revisions' partitions, but
-  only 196 of the base slice's 248 windows that hold a top-level wire or
-  a partition edge, and 195 of the ECO revision's.
+* ECO 2 alone on the base top, which is part of neither revision's
+  hand-off, was checked by DRC only on the windows of its sign-off run.
 * The timing models were compared at one slew and load point of each
   table, in the functional mode only.
 * Macro timing rests on typical-only views with a 10% derate, and power and

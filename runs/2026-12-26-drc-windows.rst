@@ -25,22 +25,29 @@ signal wire of the top or a partition edge. The remaining 40 windows of the
 slice hold neither, and 32 of them lie inside a partition. The windows
 drawn are given in the following table.
 
-==================  ============================  ===============  ==================
-GDS                 Seeds, complete runs          Windows drawn    Judged markers
-==================  ============================  ===============  ==================
-kc_bank             0 to 9, 11                    45 of 45         0
-kc_bank (ECO 1)     0 to 3, 8, 9, 11              45 of 45         0
-kc_lookup           0                             30 of 30         0
-kc_slice            0 to 10, 23, 25, 36, 41       196 of 248       0
-kc_slice (eco12)    0 to 10, 25, 36, 37, 41       195 of 248       0
-kc_slice (eco2)     0                             57 of 248        0
-==================  ============================  ===============  ==================
+==================  ==============================  ===============  ==============
+GDS                 Seeds, complete runs            Windows drawn    Judged markers
+==================  ==============================  ===============  ==============
+kc_bank             0 to 9, 11                      45 of 45         0
+kc_bank (ECO 1)     0 to 3, 8, 9, 11                45 of 45         0
+kc_lookup           0                               30 of 30         0
+kc_slice            0 to 10, 23, 25, 27, 36, 37,    248 of 248       0
+                    41, 45, 47, 49, 55, 57, 62,
+                    64, 78, 84, 85, 89, 93, 96,
+                    105, 106, 117
+kc_slice (eco12)    the same 32 seeds as kc_slice   248 of 248       0
+kc_slice (eco2)     0                               57 of 248        0
+==================  ==============================  ===============  ==============
 
 The key bank and its ECO 1 edit share the die, as do the two slice tops,
-and a seed draws nearly the same windows on both. On the slice tops one or
-two windows of a run differ. Every run passed the drc check with no marker
+and a seed draws nearly the same windows on both. On the slice tops, 7 of
+the 32 seeds drew one window on one top in place of another on the other. Every run passed the drc check with no marker
 beyond the rules that stock blocks break too, which sign-off counts and
-does not judge (about 23,500 in a bank's windows).
+does not judge: 23,405 to 23,877 in a bank's runs and 111,118 to 117,881 in
+a slice top's. Each run read the same DEF, LEF and design files as the
+release sign-off run, by sign-off's own input hashes; its GDS files hash
+differently only in the date fields of the stream's library and structure
+records, and are equal byte for byte once those are set to zero.
 ECO 2 alone on the base top (``kc_slice-eco2``) is not part of either
 revision's hand-off and was run at seed 0 only.
 
@@ -53,38 +60,22 @@ most runs, 13 of them in all 22 runs of the slice up to seed 10, so that
 each new seed added fewer windows than the one before (23 new windows at
 seed 1, 7 at seed 9 on the ECO revision's top). Seeds 1 to 10 were run in
 turn on the slice tops, and 1 to 9 on the key bank. Further seeds were then
-tried by starting a run with ``-j 1``, reading its window cuts, which are
-written before the deck starts, and stopping it: seeds 10 to 12 on the key
-bank and 20 to 45 on the slice. The seeds whose cuts held the most windows
-not yet drawn were then run whole: seed 11 for the last window of the key
-bank (column 0, row 1), seeds 8, 9 and 11 for the ECO 1 bank, and 23, 25, 36, 37 and 41
-for the slice tops. Only complete runs are counted above.
+tried by starting a run with ``-j 1`` on the base slice, reading its window
+cuts, which are written before the deck starts, and stopping it: seeds 10
+to 12 on the key bank and 20 to 120 on the slice. Seed 11 was then run for
+the last window of the key bank (column 0, row 1), and seeds 8, 9 and 11 for
+the ECO 1 bank. On the slice tops, each next run took the tried seed whose
+cuts held the most windows that neither the complete runs nor the runs under
+way had drawn on that top, until no tried seed held one. Only complete runs
+are counted above, and the coverage in the table is that of
+``scripts/drc_windows.py`` over them, in the order of the seeds. In that
+order, seed 117 drew the last two windows of both tops (column 4, row 7 and
+column 6, row 10).
 
-3. Not drawn
-------------
+3. Run time
+-----------
 
-The windows of the slice that no complete run drew are listed below by
-column and row, counted from the south-west corner, where each window is
-9.936 um wide and 9.945 um tall.
-
-The base slice misses 52 windows:
-
-::
-
-    0,2 0,11 1,2 1,3 1,7 2,0 2,3 2,7 2,8 2,9 3,4 4,2 4,4 4,7 4,8 4,9
-    5,2 5,7 5,8 5,9 6,2 6,3 6,4 6,7 6,10 7,2 7,4 8,2 8,3 8,9 9,3 9,4
-    9,8 9,9 13,7 14,7 14,11 15,2 15,4 15,11 16,6 16,11 17,11 19,0 19,4
-    20,2 20,9 21,0 21,9 22,9 23,6 23,10
-
-The ECO revision's slice misses 53 windows:
-
-::
-
-    0,2 0,11 1,2 1,3 1,7 2,0 2,3 2,7 2,8 2,9 3,4 4,2 4,4 4,7 4,8 4,9
-    5,2 5,7 5,9 6,0 6,2 6,3 6,4 6,7 6,10 7,2 7,3 7,4 8,2 8,3 8,9 9,3
-    9,4 9,8 9,9 15,2 15,4 15,11 16,6 16,11 17,11 19,0 19,4 19,8 20,2
-    20,3 20,9 21,0 21,7 21,9 22,9 23,6 23,10
-
-A run of the slice takes about 25 minutes on three cores and adds fewer
-than ten windows at this stage, so the rest was left open for this
-release.
+In the last round, a run of a slice top took 14 to 18 minutes with
+``-j 4``: about three minutes on one core before the deck, and the 58
+windows after. That round's 36 runs, 18 on each slice top, took about three
+and a half hours, two to four runs at a time.
