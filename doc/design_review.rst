@@ -6,13 +6,13 @@ Puku-KC Design Review
 1. Record
 =========
 
-The plan was reviewed before any design work by reviewers who had only the
-requirements and the plan, and who worked concrete cases through it. Findings
+The plan was reviewed before any design work in a reading that had only the
+requirements and the plan, and that worked concrete cases through it. Findings
 R1 to R12 come from that review, and cases C1 to C4 from a second reading of
 the plan against the requirements. Counterexamples M1 to M12 come from the
 protocol models, the message model and the pipeline model. Findings F1 to
 F6 come from a review of the floorplan at the specified outline (Puku-KC
-Specification, section 7), by a reviewer who had only the requirements and
+Specification, section 7), in a reading that had only the requirements and
 that section, at its first sizing of 152 rows and 1,653 sites. Cases E1 to
 E4 are hazards of ECO 1 (Puku-KC Specification, section 12.1), worked
 through when the change was designed, and cases E5 to E8 are those of ECO 2
