@@ -95,7 +95,8 @@ parasitics. A whole ``make flat-timing`` and ``make model-check`` after that
 change, on a build of the same layouts, gave flat timing summaries equal byte
 for byte to those of the release run, and the same table of model
 differences; the table's only changed lines name the commit at which the
-hand-off that it read was written.
+hand-off that it read was written (run record Flat timing and model check
+after the shared parasitics file).
 
 Sign-off's DRC was run again with other seeds on the layouts of this
 release until every window of each partition's GDS and every window of

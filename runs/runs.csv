@@ -86,7 +86,85 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,instances,dens
 2026-12-26,kc_bank_eco1,final,49.4,0.0,13.6,,0,941.4,6435,0.535,2026-12-26-release-1.0.1-signoff.rst
 2026-12-26,kc_slice_eco12,final,64.8,0.0,11.7,,0,1318.3,11256,0.118,2026-12-26-release-1.0.1-signoff.rst
 2026-12-26,kc_slice_eco2,final,64.8,0.0,11.7,,0,1318.3,11256,0.118,2026-12-26-release-1.0.1-signoff.rst
-2026-12-26,kc_bank,drc_seeds,,,,,0,,,,2026-12-26-drc-windows.rst
-2026-12-26,kc_bank_eco1,drc_seeds,,,,,0,,,,2026-12-26-drc-windows.rst
-2026-12-26,kc_slice,drc_seeds,,,,,0,,,,2026-12-26-drc-windows.rst
-2026-12-26,kc_slice_eco12,drc_seeds,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_bank,drc_seed_1,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_bank,drc_seed_2,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_bank,drc_seed_3,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_bank,drc_seed_4,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_bank,drc_seed_5,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_bank,drc_seed_6,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_bank,drc_seed_7,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_bank,drc_seed_8,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_bank,drc_seed_9,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_bank,drc_seed_11,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_bank_eco1,drc_seed_1,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_bank_eco1,drc_seed_2,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_bank_eco1,drc_seed_3,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_bank_eco1,drc_seed_8,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_bank_eco1,drc_seed_9,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_bank_eco1,drc_seed_11,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,drc_seed_1,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,drc_seed_2,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,drc_seed_3,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,drc_seed_4,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,drc_seed_5,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,drc_seed_6,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,drc_seed_7,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,drc_seed_8,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,drc_seed_9,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,drc_seed_10,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,drc_seed_23,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,drc_seed_25,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,drc_seed_27,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,drc_seed_36,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,drc_seed_37,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,drc_seed_41,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,drc_seed_45,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,drc_seed_47,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,drc_seed_49,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,drc_seed_55,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,drc_seed_57,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,drc_seed_62,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,drc_seed_64,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,drc_seed_78,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,drc_seed_84,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,drc_seed_85,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,drc_seed_89,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,drc_seed_93,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,drc_seed_96,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,drc_seed_105,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,drc_seed_106,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,drc_seed_117,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice_eco12,drc_seed_1,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice_eco12,drc_seed_2,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice_eco12,drc_seed_3,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice_eco12,drc_seed_4,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice_eco12,drc_seed_5,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice_eco12,drc_seed_6,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice_eco12,drc_seed_7,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice_eco12,drc_seed_8,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice_eco12,drc_seed_9,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice_eco12,drc_seed_10,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice_eco12,drc_seed_23,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice_eco12,drc_seed_25,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice_eco12,drc_seed_27,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice_eco12,drc_seed_36,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice_eco12,drc_seed_37,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice_eco12,drc_seed_41,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice_eco12,drc_seed_45,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice_eco12,drc_seed_47,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice_eco12,drc_seed_49,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice_eco12,drc_seed_55,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice_eco12,drc_seed_57,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice_eco12,drc_seed_62,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice_eco12,drc_seed_64,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice_eco12,drc_seed_78,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice_eco12,drc_seed_84,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice_eco12,drc_seed_85,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice_eco12,drc_seed_89,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice_eco12,drc_seed_93,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice_eco12,drc_seed_96,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice_eco12,drc_seed_105,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice_eco12,drc_seed_106,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice_eco12,drc_seed_117,,,,,0,,,,2026-12-26-drc-windows.rst
+2026-12-26,kc_slice,flat_timing_rerun,42.0,0.0,12.0,,,,,,2026-12-26-recheck-shared-parasitics.rst
+2026-12-26,kc_slice,model_check_rerun,,,,,,,,,2026-12-26-recheck-shared-parasitics.rst
