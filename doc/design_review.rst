@@ -422,7 +422,7 @@ The findings and cases are listed in the following table.
      - Sign-off's DRC was run again with other seeds on every level of both
        revisions until every window of each partition and every window
        of each slice top that holds a top-level wire or a partition edge
-       had been drawn, 248 of 248 on each top with 32 seeds, with no
+       had been drawn, 248 of 248 on each top with 33 seeds, with no
        judged marker (run record DRC windows of both revisions).
      - sign-off ``drc`` with ``--seed``, ``scripts/drc_windows.py``
    * - H7

@@ -101,7 +101,7 @@ after the shared parasitics file).
 Sign-off's DRC was run again with other seeds on the layouts of this
 release until every window of each partition's GDS and every window of
 each slice top's GDS that holds a top-level wire or a partition edge had
-been drawn: 248 of 248 on each slice top with 32 seeds, and no marker that
+been drawn: 248 of 248 on each slice top with 33 seeds, and no marker that
 sign-off judges (run record DRC windows of both revisions). The runs read
 the release's DEF and LEF files, and GDS files that differ from the
 release run's only in their date fields.

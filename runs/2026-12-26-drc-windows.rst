@@ -35,15 +35,15 @@ kc_slice            0 to 10, 23, 25, 27, 36, 37,    248 of 248       0
                     41, 45, 47, 49, 55, 57, 62,
                     64, 78, 84, 85, 89, 93, 96,
                     105, 106, 117
-kc_slice (eco12)    the same 32 seeds as kc_slice   248 of 248       0
+kc_slice (eco12)    the same 33 seeds as kc_slice   248 of 248       0
 kc_slice (eco2)     0                               57 of 248        0
 ==================  ==============================  ===============  ==============
 
 The key bank and its ECO 1 edit share the die, as do the two slice tops,
 and a seed draws nearly the same windows on both. On the slice tops, 7 of
-the 32 seeds drew one window on one top in place of another on the other. Every run passed the drc check with no marker
-beyond the rules that stock blocks break too, which sign-off counts and
-does not judge: 23,405 to 23,877 in a bank's runs and 111,118 to 117,881 in
+the 33 seeds drew one window on one top in place of another on the other.
+Every run passed the drc check with no marker beyond the rules that stock
+blocks break too, which sign-off counts and does not judge: 23,405 to 23,877 in a bank's runs and 111,118 to 117,881 in
 a slice top's. Each run read the same DEF, LEF and design files as the
 release sign-off run, by sign-off's own input hashes; its GDS files hash
 differently only in the date fields of the stream's library and structure
