@@ -72,7 +72,24 @@ are counted above, and the coverage in the table is that of
 order, seed 117 drew the last two windows of both tops (column 4, row 7 and
 column 6, row 10).
 
-3. Run time
+3. Repeating the runs
+---------------------
+
+``make drc-windows`` repeats these runs after ``make signoff``: for each
+level of both revisions it runs sign-off's drc at the seeds of the table
+that have no current run (a report whose drc passed and whose inputs'
+hashes equal the files now there), then fails unless
+``scripts/drc_windows.py`` finds every window to cover drawn. Run on the development build of the
+release layouts, where every seed's run above was current, it ran no seed
+again and passed in 22 minutes: 45 of 45, 45 of 45, 30 of 30, 248 of 248
+and 248 of 248 windows. That build's seed 0 runs of the ECO 1 bank and the
+ECO revision's top were made for it, with drc passing in both.
+
+Given the key bank's seed 0 run alone, the script reports 36 of 45
+windows, lists the 9 missing ones and fails; given a run folder with no
+report, or one whose inputs changed since, the currency test fails.
+
+4. Run time
 -----------
 
 In the last round, a run of a slice top took 14 to 18 minutes with

@@ -168,3 +168,4 @@ eco-scan:
 	if [ -n "$$failed" ]; then echo "eco-scan: failed:$$failed"; exit 1; fi
 
 include scripts/model_check.mk
+include scripts/drc_windows.mk

@@ -2,7 +2,12 @@
 # ---------------------------------------------------------------------------
 # drc_windows.py : die windows that sign-off DRC runs have drawn
 # ---------------------------------------------------------------------------
-# Usage: drc_windows.py DEF DRC_FOLDER... (run with KLayout's Python)
+# Usage: drc_windows.py DEF DRC_FOLDER...  (run with KLayout's Python)
+#        drc_windows.py --current RUN_FOLDER
+#
+# The first form fails unless every window to cover was drawn. The second
+# tells whether a sign-off drc run is complete, passed, and read the files
+# that are there now, by the hashes of its report.
 #
 # Each sign-off DRC run cuts its windows into drc/windowN.gds. A cut keeps
 # whole every shape that touches its window, so the window is taken as the
@@ -11,6 +16,8 @@
 # die with partitions that hold one of its own signal wires or a partition
 # edge.
 
+import hashlib
+import json
 import math
 import multiprocessing
 import re
@@ -130,7 +137,28 @@ def drawn(grid, folder):
     return windows
 
 
+def current(folder):
+    """Whether a drc run is complete, passed, and read the present inputs."""
+    report = Path(folder) / "report.json"
+    if not report.exists():
+        return f"{folder}: no report"
+    data = json.loads(report.read_text())
+    if data.get("checks", {}).get("drc", {}).get("status") != "pass":
+        return f"{folder}: drc did not pass"
+    inputs = data.get("inputs")
+    if not inputs:
+        return f"{folder}: the report lists no inputs"
+    for path, digest in inputs.items():
+        if not Path(path).exists() or hashlib.sha256(Path(path).read_bytes()).hexdigest() != digest:
+            return f"{folder}: {path} changed"
+    return None
+
+
 def main():
+    if len(sys.argv) == 3 and sys.argv[1] == "--current":
+        reason = current(sys.argv[2])
+        print(reason or f"{sys.argv[2]}: current")
+        sys.exit(1 if reason else 0)
     if len(sys.argv) < 3:
         sys.exit("usage: drc_windows.py DEF DRC_FOLDER...")
     die, blocks, segments = read_def(sys.argv[1])
@@ -153,6 +181,8 @@ def main():
     missing = sorted(wanted - covered)
     print(f"covered {len(covered & wanted)} of {len(wanted)}; missing {len(missing)}"
           + (": " + " ".join(f"{column},{row}" for column, row in missing) if missing else ""))
+    if missing:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
