@@ -9,13 +9,22 @@ SEED    ?= 1
 VT      ?= LVT RVT SLVT
 BUILD   ?= build
 
+# A speed grade builds the base revision at its own clock in a folder of its
+# own, with its own constraints and the settings in flow/GRADE/LEVEL.tcl.
+GRADES  := g1300
+GRADE   ?=
+ifneq ($(GRADE),)
+override BUILD := $(BUILD)/$(GRADE)
+endif
+grade_tag = $(if $(GRADE),.$(GRADE))
+
 include tools/tools.mk
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE all ci check model signoff handoff handoff-views handoff-base handoff-eco
+.PHONY: FORCE all ci ci-grade check model signoff handoff handoff-views handoff-base handoff-eco
 
 # ===========================================================================
 # RTL by level
@@ -55,8 +64,8 @@ stage_script = $(if $(part_$(2)),flow/stages/$(2).tcl,$(firstword $(wildcard flo
 stage_part   = $(if $(part_$(2)),$(wildcard flow/$(1)/$(part_$(2)).tcl))
 
 FLOW_COMMON  = flow/run.tcl $(sort $(wildcard flow/lib/*.tcl)) tools/tools.mk $(PNR_HOOKS)
-SDC_FUNC     = constraints/$(1).func.sdc
-SDC_SHIFT    = constraints/$(1).shift.sdc
+SDC_FUNC     = constraints/$(1)$(grade_tag).func.sdc
+SDC_SHIFT    = $(firstword $(wildcard constraints/$(1)$(grade_tag).shift.sdc) constraints/$(1).shift.sdc)
 
 CORNERS     := slow typical fast
 
@@ -70,10 +79,11 @@ stage_reads  = $($(1)_$(2)_reads) $($(1)_stage_reads)
 stage_needs  = $(patsubst %.def,%.odb,$(call stage_reads,$(1),$(2)))
 
 synth_inputs = $($(1)_RTL) $(call SDC_FUNC,$(1)) $(SYNTH_SCRIPT) tools/tools.mk
-synth_settings = VT=$(VT) DONT_USE=$(DONT_USE) BOXES=$($(1)_BOXES) $(SYNTH_VERSION)
-pnr_inputs   = $(FLOW_COMMON) flow/$(1)/setup.tcl $(call stage_script,$(1),$(2)) $(call stage_part,$(1),$(2)) \
+synth_settings = VT=$(VT) DONT_USE=$(DONT_USE) BOXES=$($(1)_BOXES) $(SYNTH_VERSION)$(if $(GRADE), GRADE=$(GRADE))
+grade_setup  = $(if $(GRADE),flow/$(GRADE)/$(1).tcl)
+pnr_inputs   = $(FLOW_COMMON) flow/$(1)/setup.tcl $(call grade_setup,$(1)) $(call stage_script,$(1),$(2)) $(call stage_part,$(1),$(2)) \
                $(call SDC_FUNC,$(1)) $(if $(filter final,$(2)),$(GDS_SCRIPT)) $(call stage_reads,$(1),$(2))
-pnr_settings = VT=$(VT) SEED=$(SEED) DONT_USE=$(PNR_DONT_USE) $(PNR_VERSION)
+pnr_settings = VT=$(VT) SEED=$(SEED) DONT_USE=$(PNR_DONT_USE) $(PNR_VERSION)$(if $(GRADE), GRADE=$(GRADE))
 
 # ===========================================================================
 # Content-hash stamps
@@ -136,7 +146,7 @@ GDS_MERGE = LEFS="$(KIT_LEFS) $(foreach macro,$($(1)_MACROS),$(PLATFORM_DIR)/lef
 PNR_ENV = BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SEED=$(SEED) \
 	PLATFORM_DIR=$(PLATFORM_DIR) VT="$(VT)" DONT_USE="$(PNR_DONT_USE)" \
 	SLOW_LIBS="$(SLOW_LIBS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
-	SDC=$(call SDC_FUNC,$(1)) PNR_HOOKS=$(PNR_HOOKS)
+	SDC=$(call SDC_FUNC,$(1)) PNR_HOOKS=$(PNR_HOOKS) GRADE=$(GRADE)
 
 define pnr_rule
 $(call hash_rule,$(1),$(2),$(call pnr_inputs,$(1),$(2)),$(call pnr_settings,$(1)),$(prev_$(2)),$(BUILD)/$(1)/$(2).odb)
@@ -171,7 +181,7 @@ VIEW_STAGE ?= final
 VIEW_LEVELS := kc_bank kc_lookup
 
 define views_rule
-$(call hash_rule,$(1),views,$(FLOW_COMMON) flow/$(1)/setup.tcl flow/stages/views.tcl $(call SDC_FUNC,$(1)),VIEW_STAGE=$(VIEW_STAGE) $(PNR_VERSION),$(VIEW_STAGE),$(BUILD)/$(1)/$(1).lef)
+$(call hash_rule,$(1),views,$(FLOW_COMMON) flow/$(1)/setup.tcl $(call grade_setup,$(1)) flow/stages/views.tcl $(call SDC_FUNC,$(1)),VIEW_STAGE=$(VIEW_STAGE) $(PNR_VERSION)$(if $(GRADE), GRADE=$(GRADE)),$(VIEW_STAGE),$(BUILD)/$(1)/$(1).lef)
 
 $(BUILD)/$(1)/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) &: $(BUILD)/$(1)/views.hash | $(BUILD)/$(1)/$(VIEW_STAGE).odb
 	@for corner in $(CORNERS); do \
@@ -202,8 +212,15 @@ $(addsuffix -early,$(LEVELS)): %-early: $(BUILD)/%/$(EARLY_STAGE).odb
 # picture of the latest stage, or of IMAGE_STAGE
 $(addsuffix -image,$(LEVELS)): %-image:
 	@stage=$${IMAGE_STAGE:-$$(for s in $(STAGES); do test -f $(BUILD)/$*/$$s.def && echo $$s; done | tail -1)}; \
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$*/$$stage.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=runs/$*-$$stage.png \
-	  $(OPENROAD) -exit -no_init -no_splash $(firstword $(wildcard flow/$*/image.tcl) flow/image.tcl) > $(BUILD)/$*/logs/image.log 2>&1 && echo "runs/$*-$$stage.png"
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$*/$$stage.def PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=runs/$(if $(GRADE),$(GRADE)-)$*-$$stage.png \
+	  $(OPENROAD) -exit -no_init -no_splash $(firstword $(wildcard flow/$*/image.tcl) flow/image.tcl) > $(BUILD)/$*/logs/image.log 2>&1 && echo "runs/$(if $(GRADE),$(GRADE)-)$*-$$stage.png"
+
+# worst slack by path class at a stage, for run records
+CLASS_STAGE ?= place
+$(addsuffix -classes,$(LEVELS)): %-classes: $(BUILD)/%/$(CLASS_STAGE).odb
+	@LEVEL=$* STAGE=$(CLASS_STAGE) $(call PNR_ENV,$*) $(PNR_RUN) -threads $(THREADS) scripts/stage_slack.tcl > $(BUILD)/$*/logs/classes.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/logs/classes.log; exit 1; }
+	@python3 scripts/class_slack.py $* $(BUILD)/$*/reports/$(CLASS_STAGE).slack | tee $(BUILD)/$*/reports/$(CLASS_STAGE).classes
 
 $(addsuffix -clean,$(LEVELS)): %-clean:
 	rm -rf $(BUILD)/$*
@@ -261,6 +278,22 @@ ci: tools-check
 	$(SIGNOFF) run -j $(THREADS) signoff/kc_lookup.toml --early $(BUILD)/kc_lookup/synth.v --out $(BUILD)/signoff/kc_lookup.early
 	$(MAKE) kc_slice-synth
 	$(SIGNOFF) run -j $(THREADS) signoff/kc_slice.toml -D partitions=boxes --early $(BUILD)/kc_slice/synth.v --out $(BUILD)/signoff/kc_slice.early
+	for grade in $(GRADES); do \
+	  $(MAKE) GRADE=$$grade ci-grade || exit 1; \
+	done
+
+# A grade's configurations hold its limits, design and bench, and each
+# level's constraints pass early sign-off on its synthesized netlist.
+GRADE_CI_CHECKS ?= lock,design,bench
+
+ci-grade:
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run -j $(THREADS) signoff/$$level.$(GRADE).toml --only $(GRADE_CI_CHECKS) --out $(BUILD)/signoff/ci-$$level || exit 1; \
+	done
+	$(MAKE) $(addsuffix -synth,$(LEVELS))
+	$(SIGNOFF) run -j $(THREADS) signoff/kc_bank.$(GRADE).toml --early $(BUILD)/kc_bank/synth.v --out $(BUILD)/signoff/kc_bank.early
+	$(SIGNOFF) run -j $(THREADS) signoff/kc_lookup.$(GRADE).toml --early $(BUILD)/kc_lookup/synth.v --out $(BUILD)/signoff/kc_lookup.early
+	$(SIGNOFF) run -j $(THREADS) signoff/kc_slice.$(GRADE).toml -D partitions=boxes --early $(BUILD)/kc_slice/synth.v --out $(BUILD)/signoff/kc_slice.early
 
 # protocol models, outside CI
 model:
@@ -273,6 +306,7 @@ model:
 ECO_BUILDS  := kc_bank-eco1 kc_slice-eco12 kc_slice-eco2
 ECO_CONFIGS := kc_bank.eco1 kc_slice.eco12 kc_slice.eco2
 
+ifeq ($(GRADE),)
 signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb) $(foreach level,$(VIEW_LEVELS),$(BUILD)/$(level)/$(level).lef)
 	failed=""; \
 	for level in $(LEVELS); do \
@@ -286,7 +320,22 @@ signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb) $(foreach level,
 	done; \
 	$(MAKE) handoff-views || failed="$$failed handoff-views"; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	for grade in $(GRADES); do \
+	  $(MAKE) GRADE=$$grade signoff || failed="$$failed $$grade"; \
+	done; \
 	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
+else
+# A grade holds neither late change, and its runs and checks stay in its
+# own build folder.
+signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb) $(foreach level,$(VIEW_LEVELS),$(BUILD)/$(level)/$(level).lef)
+	failed=""; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run -j $(THREADS) signoff/$$level.$(GRADE).toml --out $(BUILD)/signoff/$$level || failed="$$failed $$level.$(GRADE)"; \
+	done; \
+	$(MAKE) handoff-views || failed="$$failed handoff-views.$(GRADE)"; \
+	$(MAKE) own-checks || failed="$$failed own-checks.$(GRADE)"; \
+	test -z "$$failed" || { echo "signoff $(GRADE): failed:$$failed"; exit 1; }
+endif
 
 # ===========================================================================
 # Hand-off to chip integration
@@ -301,7 +350,7 @@ HANDOFF_DIR        = $(BUILD)/handoff
 HANDOFF_MODES     := func shift
 HANDOFF_ECO_SLICE ?= $(BUILD)/kc_slice_eco12
 HANDOFF_ECO_BANK  ?= $(BUILD)/kc_bank_eco1
-HANDOFF_REVISIONS ?= base $(if $(wildcard $(HANDOFF_ECO_SLICE)/final.odb),eco)
+HANDOFF_REVISIONS ?= $(if $(GRADE),$(GRADE),base $(if $(wildcard $(HANDOFF_ECO_SLICE)/final.odb),eco))
 
 HANDOFF_ENV    = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) VT="$(VT)" PNR_HOOKS=$(PNR_HOOKS)
 handoff_kit    = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
@@ -336,7 +385,7 @@ handoff-$(1): $(2)/final.odb $(3)/kc_bank.lef $(4)/kc_lookup.lef
 	  LEVEL=kc_lookup SOURCE_DIR=$(4) OUT_DIR=$(HANDOFF_DIR)/$(1) CORNERS="$(CORNERS)" \
 	  LIBS="$(SLOW_LIBS)",flow/handoff/parasitics.tcl)
 	@$(foreach mode,$(HANDOFF_MODES),$(call handoff_run,$(HANDOFF_DIR)/logs/$(1)/constraints_$(mode).log, \
-	  LEVEL=kc_slice MODE=$(mode) SOURCE_DIR=$(2) OUT_DIR=$(HANDOFF_DIR)/$(1) SDC=constraints/kc_slice.$(mode).sdc \
+	  LEVEL=kc_slice MODE=$(mode) SOURCE_DIR=$(2) OUT_DIR=$(HANDOFF_DIR)/$(1) SDC=$(if $(filter func,$(mode)),$(call SDC_FUNC,kc_slice),$(call SDC_SHIFT,kc_slice)) \
 	  LIBS="$(SLOW_LIBS)",flow/handoff/constraints.tcl) && ) true
 	@git log -1 --format='commit %H' > $(HANDOFF_DIR)/$(1)/SOURCE
 	@git status --porcelain --untracked-files=no | sed 's/^.. /changed /' >> $(HANDOFF_DIR)/$(1)/SOURCE
@@ -344,16 +393,21 @@ handoff-$(1): $(2)/final.odb $(3)/kc_bank.lef $(4)/kc_lookup.lef
 	@echo "handoff $(1): $$$$(find $(HANDOFF_DIR)/$(1) -type f | wc -l) files in $(HANDOFF_DIR)/$(1)"
 endef
 
+ifeq ($(GRADE),)
 $(eval $(call handoff_rule,base,$(BUILD)/kc_slice,$(BUILD)/kc_bank,$(BUILD)/kc_lookup))
 $(eval $(call handoff_rule,eco,$(HANDOFF_ECO_SLICE),$(HANDOFF_ECO_BANK),$(BUILD)/kc_lookup))
+else
+$(eval $(call handoff_rule,$(GRADE),$(BUILD)/kc_slice,$(BUILD)/kc_bank,$(BUILD)/kc_lookup))
+endif
 
 handoff-views: $(addprefix handoff-,$(HANDOFF_REVISIONS))
-	@$(if $(filter eco,$(HANDOFF_REVISIONS)),true,echo "handoff: ECO revision left out, $(HANDOFF_ECO_SLICE)/final.odb is not built")
+	@$(if $(GRADE)$(filter eco,$(HANDOFF_REVISIONS)),true,echo "handoff: ECO revision left out, $(HANDOFF_ECO_SLICE)/final.odb is not built")
 
 # The timing models are then held to the layouts that they were written
 # from, and a missing revision fails that check.
 handoff: handoff-views
 	@$(MAKE) --no-print-directory model-check
+	@$(if $(GRADE),true,for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade handoff || exit 1; done)
 
 include scripts/checks.mk
 include eco/eco.mk

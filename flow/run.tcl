@@ -10,6 +10,9 @@ foreach library [lsort [glob flow/lib/*.tcl]] {
   source $library
 }
 source flow/$level/setup.tcl
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source flow/$::env(GRADE)/$level.tcl
+}
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }

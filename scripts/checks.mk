@@ -10,6 +10,9 @@ CHECK_DIR     := $(BUILD)/checks
 CHECK_LIMIT   := timeout 1800
 CHECK_THREADS := 4
 OWN_CHECKS    := flat-timing scan-shift eco-scan xcheck model-check targets
+ifneq ($(GRADE),)
+OWN_CHECKS    := flat-timing scan-shift xcheck model-check targets
+endif
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -37,8 +40,8 @@ case_passed  = { echo "bad case $(1) passed"; exit 1; }
 # A level without SPEF gets a placement estimate first, then each mode and
 # corner is timed in a session of its own.
 FLAT_DIR      = $(CHECK_DIR)/flat_timing
-FLAT_RUN      = BUILD=$(BUILD) $(CHECK_LIMIT) $(STA) -threads $(CHECK_THREADS) -exit -no_init -no_splash scripts/flat_timing.tcl
-FLAT_ESTIMATE = BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_LIMIT) $(OPENROAD) -threads $(CHECK_THREADS) -exit -no_init -no_splash scripts/flat_timing.tcl
+FLAT_RUN      = BUILD=$(BUILD) GRADE=$(GRADE) $(CHECK_LIMIT) $(STA) -threads $(CHECK_THREADS) -exit -no_init -no_splash scripts/flat_timing.tcl
+FLAT_ESTIMATE = BUILD=$(BUILD) GRADE=$(GRADE) PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_LIMIT) $(OPENROAD) -threads $(CHECK_THREADS) -exit -no_init -no_splash scripts/flat_timing.tcl
 
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
@@ -139,7 +142,7 @@ xcheck:
 # Targets
 # ===========================================================================
 
-TARGETS_RUN = BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_LIMIT) $(OPENROAD) -threads $(CHECK_THREADS) -exit -no_init -no_splash scripts/targets.tcl
+TARGETS_RUN = BUILD=$(BUILD) GRADE=$(GRADE) PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_LIMIT) $(OPENROAD) -threads $(CHECK_THREADS) -exit -no_init -no_splash scripts/targets.tcl
 
 targets:
 	@mkdir -p $(CHECK_DIR)

@@ -19,18 +19,30 @@ drc_seeds.kc_lookup       :=
 drc_seeds.kc_slice        := 1 2 3 4 5 6 7 8 9 10 23 25 27 36 37 41 45 47 49 55 57 62 64 78 84 85 89 93 96 105 106 117
 drc_seeds.kc_slice.eco12  := $(drc_seeds.kc_slice)
 
+# A grade's configurations are named LEVEL.GRADE, and their runs and layouts
+# stand under the level's own name in the grade's build folder.
+ifneq ($(GRADE),)
+DRC_CONFIGS := kc_bank.$(GRADE) kc_lookup.$(GRADE) kc_slice.$(GRADE)
+drc_seeds.kc_bank.$(GRADE)   := $(drc_seeds.kc_bank)
+drc_seeds.kc_lookup.$(GRADE) := $(drc_seeds.kc_lookup)
+drc_seeds.kc_slice.$(GRADE)  := $(drc_seeds.kc_slice)
+endif
+drc_name   = $(if $(GRADE),$(basename $(1)),$(subst .,-,$(1)))
+drc_folder = $(if $(GRADE),$(basename $(1)),$(subst .,_,$(1)))
+
 .PHONY: drc-windows $(addprefix drc-windows-,$(DRC_CONFIGS))
 
 drc-windows:
 	@failed=""; \
 	for config in $(DRC_CONFIGS); do $(MAKE) --no-print-directory drc-windows-$$config || failed="$$failed $$config"; done; \
+	for grade in $(if $(GRADE),,$(GRADES)); do $(MAKE) --no-print-directory GRADE=$$grade drc-windows || failed="$$failed $$grade"; done; \
 	if [ -n "$$failed" ]; then echo "drc-windows: failed:$$failed"; exit 1; fi; \
 	echo "drc-windows: passed"
 
 # $(1) configuration
 define drc_windows_rule
 drc-windows-$(1):
-	@name=$(subst .,-,$(1)); \
+	@name=$(call drc_name,$(1)); \
 	$(DRC_PYTHON) scripts/drc_windows.py --current $(BUILD)/signoff/$$$$name || { echo "drc-windows: $(1) needs a current make signoff run"; exit 1; }; \
 	folders="$(BUILD)/signoff/$$$$name/drc"; \
 	for seed in $(drc_seeds.$(1)); do \
@@ -42,7 +54,7 @@ drc-windows-$(1):
 	  fi; \
 	  folders="$$$$folders $$$$out/drc"; \
 	done; \
-	$(DRC_PYTHON) scripts/drc_windows.py $(BUILD)/$(subst .,_,$(1))/final.def $$$$folders > $(BUILD)/signoff/drc-windows-$$$$name.txt \
+	$(DRC_PYTHON) scripts/drc_windows.py $(BUILD)/$(call drc_folder,$(1))/final.def $$$$folders > $(BUILD)/signoff/drc-windows-$$$$name.txt \
 	  || { cat $(BUILD)/signoff/drc-windows-$$$$name.txt; exit 1; }; \
 	echo "drc-windows $(1): $$$$(tail -1 $(BUILD)/signoff/drc-windows-$$$$name.txt)"
 endef

@@ -143,7 +143,11 @@ dict for {instance entry} $::level_partitions {
 }
 set ::env(SIGNOFF_MODE) $mode
 set_case_analysis 0 $entries
-read_sdc constraints/kc_slice.$mode.sdc
+set sdc constraints/kc_slice.$mode.sdc
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set sdc constraints/kc_slice.$::env(GRADE).$mode.sdc
+}
+read_sdc $sdc
 unset_case_analysis $entries
 
 # The shift mode opens the clock gates through SE. The timer passes no rising

@@ -7,9 +7,12 @@
 # damage the base key bank's slow model and are compared with the layout
 # figures of the full run.
 MODEL_DIR    = $(CHECK_DIR)/model_check
-MODEL_RUN    = BUILD=$(BUILD) $(CHECK_LIMIT) $(STA) -threads $(CHECK_THREADS) -exit -no_init -no_splash scripts/model_check.tcl
-MODEL_REPORT = BUILD=$(BUILD) $(TCLSH) scripts/model_check.tcl
+MODEL_RUN    = BUILD=$(BUILD) GRADE=$(GRADE) $(CHECK_LIMIT) $(STA) -threads $(CHECK_THREADS) -exit -no_init -no_splash scripts/model_check.tcl
+MODEL_REPORT = BUILD=$(BUILD) GRADE=$(GRADE) $(TCLSH) scripts/model_check.tcl
 MODEL_LEVELS = base/kc_bank base/kc_lookup base/kc_slice eco/kc_bank eco/kc_slice
+ifneq ($(GRADE),)
+MODEL_LEVELS = $(GRADE)/kc_bank $(GRADE)/kc_lookup $(GRADE)/kc_slice
+endif
 model_libs   = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
 
 .PHONY: model-check
@@ -41,7 +44,7 @@ model-check:
 	  level=$$(echo $$name | sed 's/^model_check_\(kc_[a-z]*\)_.*/\1/'); \
 	  log=$(MODEL_DIR)/cases/$$name.log; \
 	  mkdir -p $(MODEL_DIR)/cases/$$name; \
-	  MODEL_SIDE=model MODEL_REVISION=base MODEL_LEVEL=$$level MODEL_CORNER=slow MODEL_LIBS="$(SLOW_LIBS)" \
+	  MODEL_SIDE=model MODEL_REVISION=$(or $(GRADE),base) MODEL_LEVEL=$$level MODEL_CORNER=slow MODEL_LIBS="$(SLOW_LIBS)" \
 	    MODEL_EDIT=$$case MODEL_OUT=$(MODEL_DIR)/cases/$$name $(MODEL_RUN) > $$log 2>&1 && $(call case_passed,$$case); \
 	  $(call case_failed,$$log,$$case); \
 	done; \

@@ -13,6 +13,9 @@ set side $::env(MODEL_SIDE)
 
 # The ECO revision hands off the base lookup/replay model.
 set revisions {base {kc_bank kc_lookup kc_slice} eco {kc_bank kc_slice}}
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set revisions [list $::env(GRADE) {kc_bank kc_lookup kc_slice}]
+}
 set corners {slow typical fast}
 set checks {setup hold late early}
 
@@ -210,7 +213,11 @@ if {$side eq "model"} {
 # that port delays count from the clock port on both sides and not from a
 # register that the wrapper does not have.
 set sdc_copy $out/$level.$side.$corner.sdc
-set source_file [open constraints/$level.func.sdc]
+set sdc_file constraints/$level.func.sdc
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set sdc_file constraints/$level.$::env(GRADE).func.sdc
+}
+set source_file [open $sdc_file]
 set copy [open $sdc_copy w]
 foreach line [split [read $source_file] "\n"] {
   if {![regexp {^\s*set_driving_cell\M} $line]} {

@@ -25,6 +25,10 @@ set macro_target       24
 set slvt_limit         0.32
 set ir_limit           {kc_bank 0.5 kc_lookup 0.5 kc_slice 2.5}
 set port_spread_limit  41.7
+# 5% of the 1.3 GHz grade's period, cut
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set port_spread_limit 38.4
+}
 
 foreach level $partitions {
   source flow/$level/setup.tcl

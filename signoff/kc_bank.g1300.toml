@@ -1,0 +1,106 @@
+# ---------------------------------------------------------------------------
+# kc_bank.g1300.toml : sign-off of the key bank partition, 1.3 GHz grade
+# ---------------------------------------------------------------------------
+
+include = "signoff/kc_bank.g1300.limits.toml"
+name    = "kc_bank-g1300"
+design  = "designs/kc_bank_g1300.json"
+
+[files]
+synth = "build/g1300/kc_bank/synth.v"
+def   = "build/g1300/kc_bank/final.def"
+gds   = "build/g1300/kc_bank/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/kc_bank.g1300.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kc_bank.shift.sdc"]
+
+# memories, with the project's own models
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["model/kc_fault_pkg.sv", "model/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["model/kc_fault_pkg.sv", "model/fakeregfile_128x64.sv"]
+
+# The request group bit is a bank input from the start and is first read
+# by the group-flag match of the first late change.
+[[allow]]
+what   = "unread_input"
+names  = ["req_group"]
+reason = "reserved for the group-flag match of the first late change, which reads it between tag compare and counter select"
+
+# scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped after the floorplan and stitched by location after global placement"
+
+# ---------------------------------------------------------------------------
+# Partition port budgets
+# ---------------------------------------------------------------------------
+# The request comes from the top's stage-2 copy beside the command edge and
+# is registered at once, so the top keeps a quarter of the cycle. Results and
+# write-back cross a 12 um channel to or from the lookup/replay partition,
+# which takes the same figures, so the cycle is split evenly.
+
+[[timing.port]]
+name     = "req_*"
+modes    = ["func"]
+input_ns = [0.0, 0.1923]
+
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.0, 0.1923]
+
+[[timing.port]]
+name     = "wb_*"
+modes    = ["func"]
+input_ns = [0.0, 0.3846]
+
+[[timing.port]]
+name      = "res_*"
+modes     = ["func"]
+output_ns = [0.0, 0.3846]
+
+[[timing.port]]
+name      = "sweeping"
+modes     = ["func"]
+output_ns = [0.0, 0.4615]
+
+[[timing.port]]
+name     = "scan_en"
+modes    = ["func"]
+input_ns = [0.0, 0.1923]
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 0.1923]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.3846]
+
+# shift: 30% of the 10 ns cycle outside
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
