@@ -222,6 +222,12 @@ $(addsuffix -classes,$(LEVELS)): %-classes: $(BUILD)/%/$(CLASS_STAGE).odb
 	  || { tail -20 $(BUILD)/$*/logs/classes.log; exit 1; }
 	@python3 scripts/class_slack.py $* $(BUILD)/$*/reports/$(CLASS_STAGE).slack | tee $(BUILD)/$*/reports/$(CLASS_STAGE).classes
 
+# setup slack through the hold buffers of a final layout, for run records
+$(addsuffix -hold-buffers,$(LEVELS)): %-hold-buffers: $(BUILD)/%/final.odb
+	@BUILD=$(BUILD) GRADE=$(GRADE) HOLD_LEVEL=$* HOLD_LIBS="$(SLOW_LIBS)" $(STA) -threads $(THREADS) -exit -no_init -no_splash \
+	  scripts/hold_buffers.tcl > $(BUILD)/$*/logs/hold_buffers.log 2>&1 || { tail -20 $(BUILD)/$*/logs/hold_buffers.log; exit 1; }
+	@grep '^hold_buffers:' $(BUILD)/$*/logs/hold_buffers.log | tee $(BUILD)/$*/reports/final.hold_buffers
+
 $(addsuffix -clean,$(LEVELS)): %-clean:
 	rm -rf $(BUILD)/$*
 
