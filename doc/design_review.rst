@@ -18,7 +18,11 @@ E4 are hazards of ECO 1 (Puku-KC Specification, section 12.1), worked
 through when the change was designed, and cases E5 to E8 are those of ECO 2
 (section 12.2). Findings H1 to H8 come from a reading of release 1.0 for
 what chip integration needs to take its hand-off, and are fixed in release
-1.0.1 (Puku-KC Releases). The plan was
+1.0.1 (Puku-KC Releases). Findings G1.1 to G1.9 come from a review of the
+plan of the 1.3 GHz grade (Puku-KC Specification, section 14) in a reading
+that had only the requirements, the grade's clock and lookup budget, and
+that section, and that worked its budgets, hold, scan shift and port
+registers through in numbers. The plan was
 changed for each fault, and the Puku-KC Specification and the Puku-KC
 Interface state the result. The last column names the testbench runs, the
 models, the floorplan check (the script in CI that holds the placed design to
@@ -439,3 +443,97 @@ The findings and cases are listed in the following table.
      - Puku-KC Releases lists each release with its commit, changes, run
        and open items, and the README names the current release.
      - ``doc/releases.rst``
+   * - G1.1
+     - The section said that the grade's limits and constraints differ
+       from the release's only in the period and the lookup budget.
+       Every partition budget, the bounds of one ``clk`` period and the
+       port register skew are shares of the period. Kept at the
+       release's figures, a crossing of 800 ps between the clocks would
+       pass against a period of 769.2 ps, and so would 40 ps of port
+       register skew.
+     - serious
+     - Section 14 states that every share follows the period. The
+       grade's constraints compute each budget from the period, and its
+       sign-off configurations write the partition budgets at 769.2 ps
+       (section 14.2).
+     - sign-off ``sdc`` and ``slack`` of ``kc_bank-g1300``,
+       ``kc_lookup-g1300`` and ``kc_slice-g1300``; ``make GRADE=g1300
+       targets`` (port spread at 38.4 ps)
+   * - G1.2
+     - The top's sign-off checks the minimum period in each partition's
+       timing view. The release's views state 782.9 ps (bank) and 795.3
+       ps (lookup/replay), over 769.2 ps, and the figure is the router's
+       reading of the partition, not the sign-off slack. A partition
+       closed by its sign-off figure alone could still fail the top.
+     - moderate
+     - Section 14.3 explains the figure. The grade's partitions are
+       closed until the router's own reading is positive, and their
+       views state 740.9 ps and 743.0 ps.
+     - sign-off ``slack`` of ``kc_slice-g1300`` (minimum period at the
+       partition clock pins)
+   * - G1.3
+     - In the shift mode a partition counts on 3.0 ns outside each scan
+       port and the top gives its scan ports 4.0 ns, so the two sides
+       and the top's wire take more than the 10 ns cycle. A partition
+       path of 6.5 ns would pass the partition and fail only the top.
+     - moderate
+     - No change of budget. The shift constraints of the partitions are
+       the release's, and the top's sign-off and the flat timing judge
+       these edges whole. Section 14.2 states the exception.
+     - sign-off ``slack`` of ``kc_slice-g1300`` in the shift mode;
+       ``make GRADE=g1300 flat-timing`` (shift mode)
+   * - G1.4
+     - The section kept the drop shares but gave no power or drop at 1.3
+       GHz, nor which macro power the grade uses. At the same activity
+       per cycle the power rises by 1.3 / 1.2, so a partition above
+       0.46% of drop at 1.2 GHz would break its 0.5% share.
+     - moderate
+     - Section 14.2 keeps the specified 2 mW and 3 mW macro powers and
+       gives the release's drops scaled by 1.3 / 1.2 as estimates
+       (0.40%, 0.13% and 2.05%).
+     - sign-off ``power`` and ``ir`` of the three grade configurations
+       at the grade's workload; ``make GRADE=g1300 targets`` (drop
+       shares)
+   * - G1.5
+     - The port register skew limit was written 38.5 ps, rounded up from
+       38.46 ps, so a skew of 38.48 ps would pass.
+     - minor
+     - Written 38.4 ps, cut as the budgets are, in section 14.2 and in
+       the targets check of the grade.
+     - ``make GRADE=g1300 targets`` (port spread)
+   * - G1.6
+     - The section said that the ring and the shift mode lose nothing,
+       but the command crossing under the bound of one ``clk`` period
+       loses 64.1 ps in both modes.
+     - minor
+     - Section 14.3 names the paths under that bound as the exception.
+       The top's shift constraints of the grade bound the crossings at
+       769.2 ps.
+     - sign-off ``slack`` of ``kc_slice-g1300`` in both modes
+   * - G1.7
+     - Three ``clk`` cycles were written 2.3 ns, short of 2.3076 ns, and
+       the figures built on it (14.3 ns, 6.3 ns) were short in the same
+       way.
+     - minor
+     - Written 2.31, 14.31 and 6.31 ns. The testbench takes its reset
+       lengths and handshake times from the period that it runs at.
+     - sign-off ``bench`` of the grade configurations
+       (``+period_ns=0.7692``)
+   * - G1.8
+     - Two rows of section 14.3 ended on ``rsp_drop[1]`` and
+       ``res_corrected``, which are also port names. Read as ports, they
+       would lose only their share of 64.1 ps and change the count of
+       missing endpoints.
+     - minor
+     - Both rows name the register as the endpoint, which loses the
+       whole 64.1 ps.
+     - section 14.3; run record 1.3 GHz grade, trial and closure (slack
+       by class)
+   * - G1.9
+     - The lookup interface keeps 65% of the period, 499.98 ps, and the
+       limit is 500 ps. Written as a share, the constraint would fall
+       0.02 ps short of the limit.
+     - minor
+     - The top's constraints of the grade write 500 ps as a figure, and
+       section 14.1 says so.
+     - sign-off ``sdc`` of ``kc_slice-g1300`` (port budgets)

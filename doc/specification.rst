@@ -1322,3 +1322,286 @@ The RTL was frozen at commit d6dcf3d, after the first whole sign-off runs of
 every level and the protocol models' changes to the ring handshake. A later
 change to ``rtl/`` needs a reason from a report, a review or a failing test,
 and the late changes are patches in ``eco/`` that the build applies to a copy.
+
+=================
+14. 1.3 GHz Grade
+=================
+
+The 1.3 GHz grade (g1300) is the base revision of release 1.0.1 built for a
+``clk`` period of 769.2 ps. It keeps the RTL, the three-level hierarchy with
+its four bank instances, the 24 macros, the outlines and floorplans of
+section 7, the pin sides and layers, the mode and clock names and the SLVT
+share, and it holds neither late change. The die-area goals, the IR-drop
+shares and the bench goals, which count cycles, are the release's, and so
+are the specified macro powers of 2 mW and 3 mW. Its limits equal those of
+the release but for the ``clk`` period and the lookup interface budget. Every
+other budget that is a share of the period follows the period in the
+constraints and in the partitions' sign-off configurations (section 14.2),
+and so do the bounds of one ``clk`` period and the port register skew. The shift-mode constraints are those of the
+release, but for the top's crossing bound of one ``clk`` period. The
+release's 1.2 GHz build, its constraints and its sign-off
+configurations stay as they are.
+
+The grade's timing figures in this section are estimates. They are the
+release's own reports read again at 769.2 ps, not the results of a run of
+the grade.
+
+14.1 Clocks and Top Ports
+-------------------------
+
+The clocks of the grade are given in the following table, beside those of
+the release.
+
+==========  =====  ==================  ==================
+Clock       Mode   Release 1.0.1       1.3 GHz grade
+==========  =====  ==================  ==================
+clk         func   833.3 ps, 1.2 GHz   769.2 ps, 1.3 GHz
+ring_clk    func   4.0 ns, 250 MHz     4.0 ns, 250 MHz
+both        shift  10 ns, 100 MHz      10 ns, 100 MHz
+==========  =====  ==================  ==================
+
+The corners and margins of section 2 stay as they are. Setup is timed at SS,
+0.63 V and 100 C with 5% OCV and 25 ps of uncertainty, and hold also at FF
+with 10 ps.
+
+The top-level port budgets are given in the following table, counted as in
+section 9.1. The inside figure is the period less the outside delay and
+25 ps of setup uncertainty.
+
+=====================================  ========  ===============  =============  ============
+Ports                                  Clock     Release outside  Grade outside  Grade inside
+=====================================  ========  ===============  =============  ============
+lkp_req_* to E1 registers              clk       540 ps           500 ps         244.2 ps
+E12 registers to lkp_rsp_*, lkp_ready  clk       540 ps           500 ps         244.2 ps
+ring_in_* to ring registers            ring_clk  1.6 ns           1.6 ns         2.375 ns
+ring registers to ring_out_*           ring_clk  1.6 ns           1.6 ns         2.375 ns
+scan_in, scan_out (shift)              both      4.0 ns           4.0 ns         5.975 ns
+=====================================  ========  ===============  =============  ============
+
+The lookup interface keeps 65% of the period outside, because the decrypt
+pipeline closes its header extract and key-RAM addressing at the same clock.
+That is 499.98 ps at 769.2 ps. The limits and the top's constraints write
+500 ps as a figure, not as a share, so the constraint is never below the
+limit.
+
+14.2 Partition Budgets
+----------------------
+
+The partition budgets of section 9.4 are shares of the period, and the grade
+keeps every share. The grade's figures are given in the following table in
+ns, to four decimals as the sign-off configurations write them. Each figure
+is cut rather than rounded, so that the constraint's own value is never
+below it (0.6 x 0.7692 = 0.46152 is written 0.4615, as 0.49998 was written
+0.4999). The inside figure is the period less the outside share and 25 ps of
+setup uncertainty. A bound is a maximum delay from the port or between the
+clocks, without clock latency.
+
+=========  ================================  =====  ===========  =======  =======  ======
+Level      Ports                             Dir    Share        Release  Grade    Inside
+=========  ================================  =====  ===========  =======  =======  ======
+kc_bank    req_*                             in     25%          0.2083   0.1923   0.5519
+kc_bank    rst_n                             in     25%          0.2083   0.1923   0.5519
+kc_bank    wb_*                              in     50%          0.4166   0.3846   0.3596
+kc_bank    res_*                             out    50%          0.4166   0.3846   0.3596
+kc_bank    sweeping                          out    60%          0.4999   0.4615   0.2827
+kc_bank    scan_en, scan_in*                 in     25%          0.2083   0.1923   0.5519
+kc_bank    scan_out*                         out    50%          0.4166   0.3846   0.3596
+kc_lookup  req_*                             in     50%          0.4166   0.3846   0.3596
+kc_lookup  bank_res_*                        in     50%          0.4166   0.3846   0.3596
+kc_lookup  rst_n                             in     25%          0.2083   0.1923   0.5519
+kc_lookup  wb_*                              out    50%          0.4166   0.3846   0.3596
+kc_lookup  rsp_*, prb_*, pro_*, err_*        out    60%          0.4999   0.4615   0.2827
+kc_lookup  scan_en, scan_in*                 in     25%          0.2083   0.1923   0.5519
+kc_lookup  scan_out*                         out    50%          0.4166   0.3846   0.3596
+kc_slice   lkp_*                             both   65%          0.540    0.500    0.2442
+kc_slice   scan_en, test_mode,               in     25%          0.2083   0.1923   0.5519
+           scan_in[25:0]
+kc_slice   scan_out[25:0]                    out    25%          0.2083   0.1923   0.5519
+kc_slice   scan_in[26], ring_clk             in     25% of 4 ns  1.0      1.0      2.975
+kc_slice   scan_out[26], ring_clk            out    50% of 4 ns  2.0      2.0      1.975
+kc_slice   rst_n, ring_rst_n                 bound  one period   0.8333   0.7692
+kc_slice   clk to ring_clk, ring_clk to clk  bound  one period   0.8333   0.7692
+=========  ================================  =====  ===========  =======  =======  ======
+
+The figures of chain 26 are those of the top's constraints, as shares of the
+ring period. In the shift mode every partition port keeps 3.0 ns (30%) and
+each scan port of the top 4.0 ns (40%) outside, as in the release.
+``scan_en`` and ``test_mode`` are held at 0 in the functional mode, so their
+budgets bind nothing there. The budgets across each partition edge add up as
+follows.
+
+* The top's fan-out copy beside a bank's command edge keeps 0.1923 ns for
+  its clock to output and the short wire to ``req_*`` and ``rst_n``, and the
+  bank keeps 0.5519 ns and the 25 ps of uncertainty, which make 0.7692 ns.
+* The top keeps 0.3846 ns for the flight of the request fields along the
+  middle channel to the lookup/replay partition, which keeps 0.3596 ns and
+  the uncertainty, and the reset to that partition splits as a bank's does,
+  so both add up to 0.7692 ns.
+* A bank's results and the lookup/replay partition's inputs each keep
+  0.3596 ns, which with one uncertainty leaves 0.7692 - 0.025 - 2 x 0.3596
+  = 0.0250 ns for the flight across the channel, the same 25 ps as at
+  1.2 GHz, because the even split leaves one uncertainty to the channel at
+  any period.
+* The write-back splits in the same way and leaves the channel the same
+  25 ps, and the bank's 0.3596 ns must still hold the sweep multiplexer, the
+  hold buffers and 55 ps of derated macro setup.
+* The lookup/replay partition keeps 0.2827 ns and the uncertainty for its
+  responses, probe results, promotion requests and errors, and the top
+  keeps 0.4615 ns for their flight along the middle channel to its own
+  registers, 0.7692 ns in all.
+* A bank's ``sweeping`` output to the install engine splits in the same way,
+  0.2827 ns and the uncertainty in the bank and 0.4615 ns in the top.
+* A partition's last scan flip-flop keeps 0.3596 ns and the uncertainty, the
+  top's flight to ``scan_out`` 0.1923 ns and the outside 0.1923 ns, which
+  make 0.7692 ns.
+* On the way in, the outside takes 0.1923 ns at the top's ``scan_in`` port
+  and the partition counts on 0.1923 ns outside its own pin, so no share is
+  left for the top's wire from the north edge to the pin. This edge does
+  not add up at either period. It is met because a partition's own path
+  from the pin to its first scan flip-flop is far shorter than its budget,
+  with 158.9 ps of slack at the top in the release (``scan_in[10]`` into
+  bank 2).
+
+The shift mode's edges do not add up either. A partition counts on 3.0 ns
+outside each scan port and the top gives its own scan ports 4.0 ns, so the
+two sides and the top's wire take more than the 10 ns cycle. These edges are
+judged whole by the top's sign-off, which times the partition's arcs from
+its timing view, and by the flat timing, and the release's shift paths in a
+partition are about 0.35 ns long against their budget of 6.975 ns.
+
+The specified macro powers stay at 2 mW and 3 mW, and the cells' power
+rises with the clock, by 1.3 / 1.2 at the same activity in each cycle.
+Taken on the whole power of each level, that scales the release's worst
+static drop from 0.37% to 0.40% in a bank, from 0.12% to 0.13% in the
+lookup/replay partition and from 1.89% to 2.05% at the top, within the
+shares of 0.5% and 2.5%. These are estimates, and the grade's sign-off
+measures the drop at its own workload.
+
+The other figures that are shares of the period are given in the following
+table, with the section that derives each.
+
+==================================================  ================  ================
+Figure                                              Release           Grade
+==================================================  ================  ================
+port register skew, 5% of the period (9.2)          41.7 ps           38.4 ps
+crossing and reset bound, one clk period (6.2)      833.3 ps          769.2 ps
+command fields taken within 3 clk cycles (6.2)      2.5 ns            2.31 ns
+minimum rst_n of 16 ns in clk cycles (6.3)          20 (16.7 ns)      21 (16.15 ns)
+minimum ring_rst_n of 12 ns in clk cycles (6.3)     15 (12.5 ns)      16 (12.31 ns)
+one ring_clk cycle in clk cycles (6.3)              4.8               5.2
+core-busy at the ring side after a request (6.3)    14.5 ns           14.31 ns
+steps of the ring_rst_n minimum (6.3)               6.5 ns            6.31 ns
+cycle 4 left after macro read and setup (9.3)       about 550 ps      about 486 ps
+model optimism tolerance of 2 ps (9.5)              0.24% of period   0.26% of period
+==================================================  ================  ================
+
+The release measured 5.3 to 11.2 ps of port register skew (release 1.0.1
+sign-off), well within 38.4 ps. Figures that bound from above are cut, as
+the budgets are. The minimum lengths of both resets stay as
+section 6.3 derives them in ``ring_clk`` cycles, and only their counts in
+``clk`` cycles rise. Core-busy still reaches the ring side before Q+5. The
+top's shift-mode constraints bound the crossings between the clocks to one
+``clk`` period as the functional mode does, 769.2 ps, and no other shift
+figure changes.
+
+14.3 Release Paths at 769.2 ps
+------------------------------
+
+The release's worst paths are read again at 769.2 ps in the following table.
+Slack is that of the release 1.0.1 sign-off of each level at SS in the
+functional mode, or of the release 1.0.1 flat timing where the level is
+flat. The period is 64.1 ps shorter. A path between registers, or under a
+bound of one period, loses all of it. A port path whose outside delay is a
+share of the period loses only the rest, which is 32.05 ps at 50%, 25.64 ps
+at 60% and 48.08 ps at 25%. The lookup interface keeps 500 ps outside
+instead of 540 ps, so its paths lose 24.1 ps. The ring and the shift mode
+keep their periods, and their paths lose nothing but those under the bound
+of one ``clk`` period, which lose the whole 64.1 ps in both modes. The top times a crossing from register
+to register through the partitions' timing views, so there a crossing loses
+the whole 64.1 ps, while each partition sees its own end of it as a port
+path. The estimates are taken from the reports' unrounded slack.
+
+===========  =========  ==================================  =======  =====  =======
+Class        Level      Worst path                          Release  Loss   Grade
+                                                            (ps)     (ps)   (ps)
+===========  =========  ==================================  =======  =====  =======
+bypass       kc_lookup  u_update_table.key_addr[31] to      49.7     64.1   -14.4
+                        s9_value[31]
+bypass       kc_lookup  s9_pn[5] to rsp_drop[1] register    63.9     64.1   -0.2
+bypass       flat       u_lookup/s8_res_bucket[19] to       42.0     64.1   -22.1
+                        u_lookup/s9_value[31]
+compare      kc_bank    s5_tag_syndrome[8] to s6_hit[1]     133.7    64.1   69.6
+compare      kc_bank    s6_hit[0] to res_corrected          193.7    64.1   129.6
+                        register
+macro read   kc_bank    g_tag[0] macro rd_out[36] to        56.2     64.1   -7.9
+                        s5_tag_syndrome[6]
+crossing     kc_slice   u_lookup/prb_valid to               130.5    64.1   66.4
+                        u_install.probe_entry_q[7]
+crossing     kc_slice   u_lookup/wb_word[51] to             153.3    64.1   89.2
+                        u_bank0/wb_word[51]
+crossing     kc_bank    wb_bucket[6] to counter macro       56.7     32.05  24.6
+                        waddr_in[6]
+crossing     kc_bank    sweeping register to sweeping       68.8     25.64  43.1
+crossing     kc_lookup  req_op[0] to pipe_init[3]           82.7     32.05  50.7
+crossing     kc_lookup  pro_valid register to pro_valid     75.4     25.64  49.8
+interface    kc_slice   lkp_req_addr[40] to                 66.5     24.1   42.4
+                        u_iface.in_addr_q[40]
+interface    kc_slice   u_iface.ready_q to lkp_ready        91.2     24.1   67.1
+ring         kc_slice   ring_in_data[0] to                  1,476.1  0      1,476.1
+                        u_ring_sync.ring_cmd_row_q[2]
+ring         kc_slice   u_ring_node.out_valid_q to          2,187.6  0      2,187.6
+                        ring_out_valid
+ring         kc_slice   u_ring_sync.ring_cmd_pn_q[21] to    529.0    64.1   464.9
+                        u_ring_sync.core_cmd_pn_q[21]
+reset        kc_slice   rst_n to u_iface.bank_rst_n_q[0]    163.6    64.1   99.5
+scan         kc_slice   scan_in[10] to u_bank2/scan_in[2]   158.9    48.08  110.8
+scan         kc_slice   u_bank3/scan_out[3] to              178.5    48.08  130.4
+                        scan_out[15]
+install      kc_slice   u_install.probe_occupied_q[2] to    79.2     64.1   15.1
+                        u_install.write_key_addr_q[8]
+===========  =========  ==================================  =======  =====  =======
+
+The classes are the counter bypass of cycles 8 and 9 (bypass), the tag
+compare of cycle 5 and the counter select of cycle 6 in a bank (compare),
+the crossings between levels through the top channels (crossing), the
+lookup interface ports (interface), and the ring, the command crossing
+between the clocks, the reset bound and the scan ports in the functional
+mode. Two rows fall in none of these classes. They are the bank's tag read
+in cycle 4, which is the bank's worst path, and the top's install engine,
+which becomes the top's worst path at the grade.
+
+Read this way, the release's layouts miss the grade in a bank and in the
+lookup/replay partition. The bank's tag read (macro clock to output and
+syndrome) misses by 7.9 ps and is the bank's only endpoint below zero,
+while its counter read and its tag macro address keep 5.8 ps. In the
+lookup/replay partition the update-table match of cycle 8 misses by up to
+14.4 ps on 21 bits of ``s9_value``, and the compare of cycle 9 into
+``rsp_drop[1]`` by 0.2 ps, which makes 22 endpoints below zero. Flat timing
+puts the same match 22.1 ps short, and it lists only its five worst paths,
+all in this class. At the top the release's worst path is a lookup
+interface input, whose outside delay falls by 40 ps with the period, so it
+keeps 42.4 ps rather than the 2.4 ps that a plain subtraction gives. The
+top's worst path at the grade is then in the install engine, with 15.1 ps,
+and no top path falls below zero.
+
+The top's sign-off also checks the minimum period that each partition's
+timing view states at its clock pin. The view is written by the router's
+timer, and states the period less the partition's worst slack in that
+timer's own reading of the final layout, not the sign-off figure. The
+release's views state 782.9 ps for a bank (50.4 ps of slack in the router's
+reading, 56.2 ps at sign-off) and 795.3 ps for the lookup/replay partition
+(38.0 ps against 49.7 ps). Both are over the grade's period, by 13.7 ps and
+26.1 ps, so the top's sign-off would fail its minimum period check on the
+release's views, and a partition closed by its sign-off figure alone could
+still fail it. The partitions of the grade are therefore closed until the
+router's own reading is positive as well.
+
+Hold is checked at the same clock edge at both registers, so it does not
+depend on the period. The release's hold slack at FF (13.1 ps in a bank,
+11.5 ps in the lookup/replay partition, 13.0 ps at the top and 12.0 ps in
+flat timing) therefore stands for the same layouts at 769.2 ps, and the
+crossings between the clocks have no hold check at either period. The ring
+keeps its 4 ns and the shift mode its 10 ns, so the release's shift slack
+(6.63 ns in a bank and 6.51 ns in the lookup/replay partition) is
+unchanged. The top's 0.53 ns is on the command crossing under the bound of
+one ``clk`` period, so it falls by 64.1 ps to about 0.46 ns.
