@@ -27,6 +27,20 @@ kc_bank-eco1,setup_slack_ns,0.056193,"release 1.0.1, make signoff of f7a70d5"
 kc_bank-eco1,synth_cells,3969,"release 1.0.1, make signoff of f7a70d5"
 kc_bank-eco1,timed_endpoints,6152,"release 1.0.1, make signoff of f7a70d5"
 kc_bank-eco1,wire_length_um,39771.8,"release 1.0.1, make signoff of f7a70d5"
+kc_bank-g1300,bench_latency_cycles,12,"make GRADE=g1300 signoff, development build"
+kc_bank-g1300,bench_lookups_per_kcycle,1000,"make GRADE=g1300 signoff, development build"
+kc_bank-g1300,cell_area_um2,904.981,"make GRADE=g1300 signoff, development build"
+kc_bank-g1300,core_area_um2,3603.99,"make GRADE=g1300 signoff, development build"
+kc_bank-g1300,die_area_um2,3744.65,"make GRADE=g1300 signoff, development build"
+kc_bank-g1300,excepted_endpoints,0,"make GRADE=g1300 signoff, development build"
+kc_bank-g1300,exceptions,2,"make GRADE=g1300 signoff, development build"
+kc_bank-g1300,hold_slack_ns,0.008129,"make GRADE=g1300 signoff, development build"
+kc_bank-g1300,period_ns,0.7692,"make GRADE=g1300 signoff, development build"
+kc_bank-g1300,power_mw,54.5458,"make GRADE=g1300 signoff, development build"
+kc_bank-g1300,setup_slack_ns,0.030052,"make GRADE=g1300 signoff, development build"
+kc_bank-g1300,synth_cells,4004,"make GRADE=g1300 signoff, development build"
+kc_bank-g1300,timed_endpoints,6132,"make GRADE=g1300 signoff, development build"
+kc_bank-g1300,wire_length_um,40891.4,"make GRADE=g1300 signoff, development build"
 kc_lookup,bench_latency_cycles,12,"release 1.0.1, make signoff of f7a70d5"
 kc_lookup,bench_lookups_per_kcycle,1000,"release 1.0.1, make signoff of f7a70d5"
 kc_lookup,cell_area_um2,1372.26,"release 1.0.1, make signoff of f7a70d5"
@@ -41,6 +55,20 @@ kc_lookup,setup_slack_ns,0.049702,"release 1.0.1, make signoff of f7a70d5"
 kc_lookup,synth_cells,5174,"release 1.0.1, make signoff of f7a70d5"
 kc_lookup,timed_endpoints,10074,"release 1.0.1, make signoff of f7a70d5"
 kc_lookup,wire_length_um,53965.8,"release 1.0.1, make signoff of f7a70d5"
+kc_lookup-g1300,bench_latency_cycles,12,"make GRADE=g1300 signoff, development build"
+kc_lookup-g1300,bench_lookups_per_kcycle,1000,"make GRADE=g1300 signoff, development build"
+kc_lookup-g1300,cell_area_um2,1398.48,"make GRADE=g1300 signoff, development build"
+kc_lookup-g1300,core_area_um2,2163.67,"make GRADE=g1300 signoff, development build"
+kc_lookup-g1300,die_area_um2,2291.63,"make GRADE=g1300 signoff, development build"
+kc_lookup-g1300,excepted_endpoints,0,"make GRADE=g1300 signoff, development build"
+kc_lookup-g1300,exceptions,2,"make GRADE=g1300 signoff, development build"
+kc_lookup-g1300,hold_slack_ns,0.012334,"make GRADE=g1300 signoff, development build"
+kc_lookup-g1300,period_ns,0.7692,"make GRADE=g1300 signoff, development build"
+kc_lookup-g1300,power_mw,4.93415,"make GRADE=g1300 signoff, development build"
+kc_lookup-g1300,setup_slack_ns,0.035605,"make GRADE=g1300 signoff, development build"
+kc_lookup-g1300,synth_cells,5218,"make GRADE=g1300 signoff, development build"
+kc_lookup-g1300,timed_endpoints,10074,"make GRADE=g1300 signoff, development build"
+kc_lookup-g1300,wire_length_um,50360.8,"make GRADE=g1300 signoff, development build"
 kc_slice,bench_latency_cycles,12,"release 1.0.1, make signoff of f7a70d5"
 kc_slice,bench_lookups_per_kcycle,1000,"release 1.0.1, make signoff of f7a70d5"
 kc_slice,cell_area_um2,1230.87,"release 1.0.1, make signoff of f7a70d5"
@@ -86,3 +114,18 @@ kc_slice-eco2,setup_slack_ns,0.066335,"release 1.0.1, make signoff of f7a70d5"
 kc_slice-eco2,synth_cells,4815,"release 1.0.1, make signoff of f7a70d5"
 kc_slice-eco2,timed_endpoints,8895,"release 1.0.1, make signoff of f7a70d5"
 kc_slice-eco2,wire_length_um,117566,"release 1.0.1, make signoff of f7a70d5"
+kc_slice-g1300,bench_latency_cycles,12,"make GRADE=g1300 signoff, development build"
+kc_slice-g1300,bench_lookups_per_kcycle,1000,"make GRADE=g1300 signoff, development build"
+kc_slice-g1300,cell_area_um2,1191.74,"make GRADE=g1300 signoff, development build"
+kc_slice-g1300,core_area_um2,28458.3,"make GRADE=g1300 signoff, development build"
+kc_slice-g1300,die_area_um2,28458.3,"make GRADE=g1300 signoff, development build"
+kc_slice-g1300,excepted_endpoints,592,"make GRADE=g1300 signoff, development build"
+kc_slice-g1300,exceptions,14,"make GRADE=g1300 signoff, development build"
+kc_slice-g1300,hold_slack_ns,0.010835,"make GRADE=g1300 signoff, development build"
+kc_slice-g1300,max_delays_ns,0.7692,"make GRADE=g1300 signoff, development build"
+kc_slice-g1300,period_ns,0.7692,"make GRADE=g1300 signoff, development build"
+kc_slice-g1300,power_mw,84.1889,"make GRADE=g1300 signoff, development build"
+kc_slice-g1300,setup_slack_ns,0.043962,"make GRADE=g1300 signoff, development build"
+kc_slice-g1300,synth_cells,4774,"make GRADE=g1300 signoff, development build"
+kc_slice-g1300,timed_endpoints,8878,"make GRADE=g1300 signoff, development build"
+kc_slice-g1300,wire_length_um,114451,"make GRADE=g1300 signoff, development build"

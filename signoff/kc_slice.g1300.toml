@@ -133,10 +133,10 @@ load_ff   = 10
 # Sign-off counts no power inside the partitions, whose timing views carry
 # none, so each copy gets its own here. A bank draws 16 mW in its six macros
 # (2 mW a single-port and 3 mW a 1R1W macro, as specified for the drop) and
-# 2.6 mW in its cells, and the lookup/replay partition 4.6 mW, as their own
-# runs measured them.
-macro_mw.kc_bank   = 18.6
-macro_mw.kc_lookup = 4.6
+# 2.7 mW in its cells, and the lookup/replay partition 4.9 mW, as the grade's
+# own runs measured them at 1.3 GHz.
+macro_mw.kc_bank   = 18.7
+macro_mw.kc_lookup = 4.9
 sources.VDD = [
   ["M9", 22.0, 10.15], ["M9", 30.0, 10.15], ["M9", 70.0, 10.15], ["M9", 78.0, 10.15], ["M9", 118.0, 10.15], ["M9", 126.0, 10.15], ["M9", 174.0, 10.15], ["M9", 182.0, 10.15], ["M9", 222.0, 10.15], ["M9", 230.0, 10.15],
   ["M9", 22.0, 16.15], ["M9", 30.0, 16.15], ["M9", 70.0, 16.15], ["M9", 78.0, 16.15], ["M9", 118.0, 16.15], ["M9", 126.0, 16.15], ["M9", 174.0, 16.15], ["M9", 182.0, 16.15], ["M9", 222.0, 16.15], ["M9", 230.0, 16.15],

@@ -2,3 +2,6 @@
 # kc_bank.tcl : kc_bank settings of the 1.3 GHz grade
 # ---------------------------------------------------------------------------
 
+# The partition takes the release's settings. Synthesis and repair at the
+# grade's constraints closed it (run record 1.3 GHz grade, trial and
+# closure).
