@@ -67,9 +67,11 @@ if empty:
 if allowed:
     print(f"gds: left empty, as allowed: {' '.join(allowed)}")
 
-# Only the design's own tree is written, not the rest of the libraries.
+# Only the design's own tree is written, not the rest of the libraries, and
+# without time stamps, so that a rebuild writes the same file.
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 out = os.path.abspath(os.environ["GDS"])
 layout.write(out + ".part", save)
