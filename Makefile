@@ -8,6 +8,7 @@ THREADS ?= 8
 SEED    ?= 1
 VT      ?= LVT RVT SLVT
 BUILD   ?= build
+RELEASE_BUILD := $(BUILD)
 
 # A speed grade builds the base revision at its own clock in a folder of its
 # own, with its own constraints and the settings in flow/GRADE/LEVEL.tcl.
@@ -71,9 +72,11 @@ CORNERS     := slow typical fast
 
 # Files of other levels that a stage reads: the lookup/replay floorplan lines
 # its pins up with the bank's, and the top places the partitions' abstracts
-# and times them by their views.
+# and times them by their views. A grade's top takes its pins from the
+# release's top floorplan, which a rule of the release builds.
 kc_lookup_floorplan_reads = $(BUILD)/kc_bank/floorplan.def
-kc_slice_floorplan_reads  = $(foreach block,$(kc_slice_BOXES),$(BUILD)/$(block)/$(block).lef)
+kc_slice_floorplan_reads  = $(foreach block,$(kc_slice_BOXES),$(BUILD)/$(block)/$(block).lef) \
+                            $(if $(GRADE),$(RELEASE_BUILD)/kc_slice/floorplan.def)
 kc_slice_stage_reads      = $(foreach block,$(kc_slice_BOXES),$(foreach corner,$(CORNERS),$(BUILD)/$(block)/$(block)_$(corner).lib))
 stage_reads  = $($(1)_$(2)_reads) $($(1)_stage_reads)
 stage_needs  = $(patsubst %.def,%.odb,$(call stage_reads,$(1),$(2)))
@@ -166,6 +169,11 @@ $(1)-$(2): $(BUILD)/$(1)/$(2).odb
 endef
 
 $(foreach level,$(LEVELS),$(foreach stage,$(filter-out synth,$(STAGES)),$(eval $(call pnr_rule,$(level),$(stage)))))
+
+ifneq ($(GRADE),)
+$(RELEASE_BUILD)/kc_slice/floorplan.odb:
+	$(MAKE) GRADE= kc_slice-floorplan
+endif
 
 # plain stage names act on LEVEL
 $(STAGES) views: %: $(LEVEL)-%

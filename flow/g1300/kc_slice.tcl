@@ -2,6 +2,9 @@
 # kc_slice.tcl : kc_slice settings of the 1.3 GHz grade
 # ---------------------------------------------------------------------------
 
+# pins of the release's top, built beside the grade
+set ::level_pin_reference [file join [file dirname [file dirname $::env(BUILD_DIR)]] kc_slice floorplan.def]
+
 # drop estimate
 # A bank's cells draw 2.7 mW and the lookup/replay partition 4.9 mW at
 # 1.3 GHz in their sign-off runs, beside the banks' specified macro power.

@@ -256,7 +256,29 @@ set span [expr {$::level_lookup_pin_span / 2}]
 set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {$die_height / 2 - $span}] [expr {$die_height / 2 + $span}]] \
   -pin_names $lookup_pins
 set_io_pin_constraint -group -order -pin_names $lookup_pins
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks -corner_avoidance 2.0
+
+# A speed grade puts every signal pin where the release's floorplan has it,
+# so that the chip routes to either grade alike.
+if {[info exists ::level_pin_reference]} {
+  set in [open $::level_pin_reference]
+  set reference [read $in]
+  close $in
+  set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set copied 0
+  foreach {match name layer x1 y1 x2 y2 x y} [regexp -all -inline -- $pattern $reference] {
+    set centre [list [expr {($x + ($x1 + $x2) / 2.0) / $dbu}] [expr {($y + ($y1 + $y2) / 2.0) / $dbu}]]
+    set size [list [expr {($x2 - $x1) / double($dbu)}] [expr {($y2 - $y1) / double($dbu)}]]
+    place_pin -pin_name $name -layer $layer -location $centre -pin_size $size
+    incr copied
+  }
+  set signals [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
+  if {$copied != $signals} {
+    error "floorplan: $copied pins in $::level_pin_reference, $signals signal ports here"
+  }
+} else {
+  place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks -corner_avoidance 2.0
+}
 
 # ===========================================================================
 # Scan flip-flops
