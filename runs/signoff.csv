@@ -116,16 +116,16 @@ kc_slice-eco2,timed_endpoints,8895,"release 1.0.1, make signoff of f7a70d5"
 kc_slice-eco2,wire_length_um,117566,"release 1.0.1, make signoff of f7a70d5"
 kc_slice-g1300,bench_latency_cycles,12,"make GRADE=g1300 signoff, development build"
 kc_slice-g1300,bench_lookups_per_kcycle,1000,"make GRADE=g1300 signoff, development build"
-kc_slice-g1300,cell_area_um2,1191.74,"make GRADE=g1300 signoff, development build"
+kc_slice-g1300,cell_area_um2,1189.58,"make GRADE=g1300 signoff, development build"
 kc_slice-g1300,core_area_um2,28458.3,"make GRADE=g1300 signoff, development build"
 kc_slice-g1300,die_area_um2,28458.3,"make GRADE=g1300 signoff, development build"
 kc_slice-g1300,excepted_endpoints,592,"make GRADE=g1300 signoff, development build"
 kc_slice-g1300,exceptions,14,"make GRADE=g1300 signoff, development build"
-kc_slice-g1300,hold_slack_ns,0.010835,"make GRADE=g1300 signoff, development build"
+kc_slice-g1300,hold_slack_ns,0.01428,"make GRADE=g1300 signoff, development build"
 kc_slice-g1300,max_delays_ns,0.7692,"make GRADE=g1300 signoff, development build"
 kc_slice-g1300,period_ns,0.7692,"make GRADE=g1300 signoff, development build"
-kc_slice-g1300,power_mw,84.1889,"make GRADE=g1300 signoff, development build"
-kc_slice-g1300,setup_slack_ns,0.043962,"make GRADE=g1300 signoff, development build"
+kc_slice-g1300,power_mw,84.902,"make GRADE=g1300 signoff, development build"
+kc_slice-g1300,setup_slack_ns,0.032018,"make GRADE=g1300 signoff, development build"
 kc_slice-g1300,synth_cells,4774,"make GRADE=g1300 signoff, development build"
 kc_slice-g1300,timed_endpoints,8878,"make GRADE=g1300 signoff, development build"
-kc_slice-g1300,wire_length_um,114451,"make GRADE=g1300 signoff, development build"
+kc_slice-g1300,wire_length_um,113368,"make GRADE=g1300 signoff, development build"
