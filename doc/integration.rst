@@ -339,3 +339,45 @@ following rest on it and are estimates:
 The power and the IR drop rest on the specified macro power of 2 mW for each
 single-port and 3 mW for each 1R1W macro, and on a bank's partition basis
 also on the power that the macros' views state, and are estimates too.
+
+================
+9. 1.3 GHz Grade
+================
+
+The base revision is also delivered as a 1.3 GHz grade (Puku-KC
+Specification, section 14), with the same RTL, outline, pins, power grid,
+partitions and macros, so that the chip top can take either grade without
+a change to its floorplan. It holds neither late change. ``make handoff``
+writes its views to ``build/g1300/handoff/g1300``, the same files as for
+the base revision, from the grade's own final layouts. Its timing models
+state the grade's arcs and must not be mixed with the release's.
+
+The figures of the grade that differ from sections 4 to 7 are given in the
+following table. They come from the grade's sign-off of its run record,
+at the slow corner unless a corner is named.
+
+=============================================  ===============  ===============
+Figure                                         Release          1.3 GHz grade
+=============================================  ===============  ===============
+``clk``, functional mode                       1.2 GHz          1.3 GHz
+``lkp_req_*`` and ``lkp_rsp_*``, outside       540 ps           500 ps
+``lkp_req_*`` and ``lkp_rsp_*``, inside        268.3 ps         244.2 ps
+``scan_*`` and ``scan_en``, functional,        208.3 ps         192.3 ps
+outside (chains 0 to 25)
+slice registers, mean insertion delay of       246.5 ps         292.7 ps
+``clk``, slow / typical / fast                 178.1 ps         212.0 ps
+                                               140.7 ps         167.0 ps
+lookup port registers, largest offset          11.2 ps of       6.3 ps of
+from that mean, slow                           41.7 ps          38.4 ps
+``rst_n`` minimum in ``clk`` cycles            20               21
+``ring_rst_n`` minimum in ``clk`` cycles       15               16
+flat timing, least setup / hold margin         42.0 / 12.0 ps   30.2 / 10.7 ps
+timing model optimism, worst                   0.9 ps           1.1 ps
+static drop, bank / lookup/replay / top        0.37% / 0.12% /  0.28% / 0.12% /
+grid, partition basis                          1.89%            1.89%
+=============================================  ===============  ===============
+
+The ring, the scan shift, the reset bounds of one ``clk`` period and the
+power assumptions are otherwise those of the release, with the bounds at
+769.2 ps. The grade's top takes a bank at 18.7 mW and the lookup/replay
+partition at 4.9 mW, as their own runs at 1.3 GHz measured them.

@@ -14,6 +14,8 @@ south edge, clocked by ``ring_clk``. It writes the hash matrices, enables the
 table, inserts, rekeys and deletes entries, and reads the status of each
 command. This document gives everything that is seen at the ports and
 registers. The implementation is described in the Puku-KC Specification.
+The 1.3 GHz grade of the base revision has the same ports, registers and
+cycle counts, at its own clock (Puku-KC Specification, section 14).
 
 ========
 2. Ports
@@ -25,7 +27,8 @@ driven at the rising edge of the clock named.
 ================  ===  =====  ========  =====  ===========================================
 Port              Dir  Width  Clock     Edge   Description
 ================  ===  =====  ========  =====  ===========================================
-clk               in   1                south  core clock, 1.2 GHz
+clk               in   1                south  core clock, 1.2 GHz, or 1.3 GHz in the
+                                               1.3 GHz grade
 ring_clk          in   1                south  ring clock, 250 MHz, asynchronous to clk
 rst_n             in   1      async     south  core reset, active low
 ring_rst_n        in   1      async     south  ring reset, active low

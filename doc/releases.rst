@@ -7,7 +7,8 @@ Puku-KC Releases
 ===============
 
 Each release of Puku-KC holds the base revision and the ECO revision
-(Puku-KC Specification, section 12). The releases are listed in the
+(Puku-KC Specification, section 12), and from release 1.1 also the 1.3 GHz
+grade of the base revision (section 14). The releases are listed in the
 following table with the commit of each release, the run that signs it
 off and the run records that give its figures.
 
@@ -21,6 +22,9 @@ Release  Commit    Sign-off run          Run records
 1.0.1    f7a70d5   ``make signoff`` and  Release 1.0.1 sign-off, DRC windows
                    ``make handoff`` of   of both revisions
                    f7a70d5
+1.1      fc0a5c0   ``make signoff`` and  1.3 GHz grade, trial and closure;
+                   ``make handoff`` of   Release 1.1 sign-off; DRC windows of
+                   fc0a5c0               the 1.3 GHz grade
 =======  ========  ====================  ==========================================
 
 ==============

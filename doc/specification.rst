@@ -1330,17 +1330,20 @@ and the late changes are patches in ``eco/`` that the build applies to a copy.
 The 1.3 GHz grade (g1300) is the base revision of release 1.0.1 built for a
 ``clk`` period of 769.2 ps. It keeps the RTL, the three-level hierarchy with
 its four bank instances, the 24 macros, the outlines and floorplans of
-section 7, the pin sides and layers, the mode and clock names and the SLVT
-share, and it holds neither late change. The die-area goals, the IR-drop
-shares and the bench goals, which count cycles, are the release's, and so
-are the specified macro powers of 2 mW and 3 mW. Its limits equal those of
-the release but for the ``clk`` period and the lookup interface budget. Every
+section 7, the layers, the mode and clock names and the SLVT share, and it
+holds neither late change. Every signal pin of the top stands at the
+release's place, on the same layer and with the same size, so that the chip
+routes to either grade alike. The partitions' pins inside the slice are
+placed for the grade's own netlists. The die-area goals, the IR-drop shares
+and the bench goals, which count cycles, are the release's, and so are the
+specified macro powers of 2 mW and 3 mW. Its limits equal those of the
+release but for the ``clk`` period and the lookup interface budget. Every
 other budget that is a share of the period follows the period in the
 constraints and in the partitions' sign-off configurations (section 14.2),
-and so do the bounds of one ``clk`` period and the port register skew. The shift-mode constraints are those of the
-release, but for the top's crossing bound of one ``clk`` period. The
-release's 1.2 GHz build, its constraints and its sign-off
-configurations stay as they are.
+and so do the bounds of one ``clk`` period and the port register skew. The
+shift-mode constraints are those of the release, but for the top's crossing
+bound of one ``clk`` period. The release's 1.2 GHz build, its constraints
+and its sign-off configurations stay as they are.
 
 The grade's timing figures in this section are estimates. They are the
 release's own reports read again at 769.2 ps, not the results of a run of

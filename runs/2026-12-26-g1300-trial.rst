@@ -94,9 +94,9 @@ kc_bank     687 (881)       230             ``wb_way[0]`` to a counter        16
                                             macro's write enable, 32.6 ps
 kc_lookup   2,317 (2,220)   0               ``req_op[0]`` to                  104.8 ps (3)
                                             ``pipe_init[3]``, 56.7 ps
-kc_slice    542 (470)       60              ``lkp_req_addr[27]`` to           111.3 ps (3)
-                                            ``u_iface.in_addr_q[27]``,
-                                            46.4 ps
+kc_slice    568 (470)       341             ``lkp_req_pn[14]`` to             121.5 ps (3)
+                                            ``u_iface.in_pn_q[14]``,
+                                            33.3 ps
 ==========  ==============  ==============  ===============================  ==============
 
 In a bank the buffers stand on the write-back pins in front of the counter
@@ -105,7 +105,11 @@ no register of their own (Puku-KC Specification, section 9.4), and at the
 top on the lookup inputs in front of the west-column registers. Both are
 paths with a minimum input delay of zero into a late clock. No path through
 a hold buffer misses setup, and the worst of them keeps 32.6 ps, so no
-buffer stands on a path to be fixed and none was moved.
+buffer stands on a path to be fixed and none was moved. The top's figures
+are those of its build with the release's pins (section 4), in which 341
+of the buffers stand on lookup inputs with less than 50 ps of setup slack
+in that timing. The release's top has 470 buffers, and the least
+setup slack through them is 68.3 ps.
 
 3. Sign-off by class
 --------------------
@@ -115,7 +119,9 @@ Each level was then signed off on the same build at the grade's limits
 ``kc_slice-g1300``). Every check passed but two: ``record``, because
 ``runs/signoff.csv`` had no rows for the grade yet, and at the top
 ``levels``, because the partitions' reports said FAIL for that reason. The
-rows were added from these runs. The worst setup slack of each class at SS
+rows were added from these runs. The top's figures are those of its
+second build, with the release's pins (section 4), whose run failed only
+``levels``. The worst setup slack of each class at SS
 and hold at FF (``scripts/class_slack.py`` on the sign-off runs) is given
 in the following table, beside the estimate of section 14.3 of the Puku-KC
 Specification.
@@ -132,21 +138,21 @@ other bank paths                     kc_bank     --        45.7     8.1
 counter bypass (cycles 8 and 9)      kc_lookup   -14.4     35.6     13.4
 write-back out                       kc_lookup   --        53.8     13.5
 request in                           kc_lookup   50.7      57.5     15.2
-lookup interface in                  kc_slice    42.4      44.0     14.1
-lookup interface out                 kc_slice    67.1      72.0     50.8
-ring and command crossing            kc_slice    464.9     151.4    14.6
-scan ports (functional mode)         kc_slice    110.8     156.1    26.0
-into partitions                      kc_slice    89.2      134.1    62.6
-out of partitions                    kc_slice    66.4      106.4    42.7
-install engine and other top paths   kc_slice    15.1      99.4     10.8
+lookup interface in                  kc_slice    42.4      32.0     20.5
+lookup interface out                 kc_slice    67.1      73.2     51.1
+ring and command crossing            kc_slice    464.9     117.6    14.7
+scan ports (functional mode)         kc_slice    110.8     171.2    22.8
+into partitions                      kc_slice    89.2      130.4    62.0
+out of partitions                    kc_slice    66.4      128.2    52.3
+install engine and other top paths   kc_slice    15.1      94.7     14.3
 ===================================  ==========  ========  =======  =========
 
 The worst setup slack is 30.1 ps in a bank, on a counter macro's read data
 into its syndrome register, 35.6 ps in the lookup/replay partition, on the
-update table's key address into the bypassed counter value, and 44.0 ps at
+update table's key address into the bypassed counter value, and 32.0 ps at
 the top, on a lookup interface input. The worst hold slack is 8.1 ps in a
 bank, on a tag macro's address, 12.3 ps in the lookup/replay partition and
-10.8 ps at the top. The ring row of the estimate is the command crossing
+14.3 ps at the top. The ring row of the estimate is the command crossing
 under the bound of one period. The grade's own worst ring path is a
 register path inside the ring synchroniser, timed at the core clock.
 
@@ -157,12 +163,33 @@ edges joined, and its five bad cases failed. The timing views state
 minimum periods of 740.9 ps (bank) and 743.0 ps (lookup/replay), under the
 grade's 769.2 ps.
 
-4. Fixes
---------
+4. Changes after the trial
+--------------------------
 
-No class missed, so no fix was made. The settings files of the grade hold
-only the top's drop estimate, which takes the partitions' power at 1.3 GHz
-(18.7 mW a bank with its specified macro power, 4.9 mW the lookup/replay
-partition). The layouts were built again after that change and after a
-comment in the partitions' settings files, and every final DEF, netlist,
-LEF and Liberty file came out the same.
+No class missed, so no timing fix was made. Two changes followed.
+
+The top's drop estimate takes the partitions' power at 1.3 GHz (18.7 mW a
+bank with its specified macro power, 4.9 mW the lookup/replay partition),
+in the grade's settings and its sign-off configuration. The layouts were
+built again after that change and after a comment in the partitions'
+settings files, and every final DEF, netlist, LEF and Liberty file came out
+the same.
+
+The pin placer had put the top's signal pins on other tracks of the same
+edges (the first pins that differed had moved by 0.48 to 0.96 um), so the
+chip would have had to route to each grade apart. The grade's top floorplan now places each signal
+pin at the release's place, layer and size, read from the release's top
+floorplan, and its final DEF has every pin where the release's has it. The
+partitions, their views and the release's top are unchanged. The top was
+then built and signed off again, and section 3 gives that run. The lookup
+inputs, whose pins now stand where the release's port registers want them
+and not where the grade's do, lost 14 ps in the router's reading of the
+final layout (28.9 against 42.9 ps).
+
+==========  ======  =======  =========  =======================================
+Top         WNS ps  Hold ps  Instances  Worst path in the router's reading
+==========  ======  =======  =========  =======================================
+first run   42.9    10.7     11,083     ``lkp_req_addr[27]``, lookup input
+release's   28.9    13.9     11,015     ``lkp_req_pn[14]``, lookup input
+pins
+==========  ======  =======  =========  =======================================
