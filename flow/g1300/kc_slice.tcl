@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 # pins of the release's top, built beside the grade
-set ::level_pin_reference [file join [file dirname [file dirname $::env(BUILD_DIR)]] kc_slice floorplan.def]
+set ::level_release_pins 1
 
 # drop estimate
 # A bank's cells draw 2.7 mW and the lookup/replay partition 4.9 mW at

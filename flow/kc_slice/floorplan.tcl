@@ -258,9 +258,11 @@ set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {$die_height / 2 - 
 set_io_pin_constraint -group -order -pin_names $lookup_pins
 
 # A speed grade puts every signal pin where the release's floorplan has it,
-# so that the chip routes to either grade alike.
-if {[info exists ::level_pin_reference]} {
-  set in [open $::level_pin_reference]
+# so that the chip routes to either grade alike. The grade's build folder
+# stands inside the release's.
+if {[info exists ::level_release_pins] && $::level_release_pins} {
+  set reference_file [file join [file dirname [file dirname $::env(BUILD_DIR)]] kc_slice floorplan.def]
+  set in [open $reference_file]
   set reference [read $in]
   close $in
   set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
@@ -274,7 +276,7 @@ if {[info exists ::level_pin_reference]} {
   }
   set signals [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
   if {$copied != $signals} {
-    error "floorplan: $copied pins in $::level_pin_reference, $signals signal ports here"
+    error "floorplan: $copied pins in $reference_file, $signals signal ports here"
   }
 } else {
   place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks -corner_avoidance 2.0
