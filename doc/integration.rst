@@ -344,7 +344,7 @@ also on the power that the macros' views state, and are estimates too.
 9. 1.3 GHz Grade
 ================
 
-The base revision is also delivered as a 1.3 GHz grade (Puku-KC
+The base revision is also built as a 1.3 GHz grade for release 1.1 (Puku-KC
 Specification, section 14), with the same RTL, outline, pins, power grid,
 partitions and macros, so that the chip top can take either grade without
 a change to its floorplan. It holds neither late change. ``make handoff``
@@ -353,8 +353,8 @@ the base revision, from the grade's own final layouts. Its timing models
 state the grade's arcs and must not be mixed with the release's.
 
 The figures of the grade that differ from sections 4 to 7 are given in the
-following table. They come from the grade's sign-off of its run record,
-at the slow corner unless a corner is named.
+following table. They come from the grade's sign-off in the run record
+Release 1.1 sign-off runs, at the slow corner unless a corner is named.
 
 =============================================  ===============  ===============
 Figure                                         Release          1.3 GHz grade
@@ -364,17 +364,17 @@ Figure                                         Release          1.3 GHz grade
 ``lkp_req_*`` and ``lkp_rsp_*``, inside        268.3 ps         244.2 ps
 ``scan_*`` and ``scan_en``, functional,        208.3 ps         192.3 ps
 outside (chains 0 to 25)
-slice registers, mean insertion delay of       246.5 ps         292.7 ps
-``clk``, slow / typical / fast                 178.1 ps         212.0 ps
-                                               140.7 ps         167.0 ps
-lookup port registers, largest offset          11.2 ps of       6.3 ps of
+slice registers, mean insertion delay of       246.5 ps         273.9 ps
+``clk``, slow / typical / fast                 178.1 ps         199.4 ps
+                                               140.7 ps         157.2 ps
+lookup port registers, largest offset          11.2 ps of       8.3 ps of
 from that mean, slow                           41.7 ps          38.4 ps
 ``rst_n`` minimum in ``clk`` cycles            20               21
 ``ring_rst_n`` minimum in ``clk`` cycles       15               16
-flat timing, least setup / hold margin         42.0 / 12.0 ps   30.2 / 10.7 ps
-timing model optimism, worst                   0.9 ps           1.1 ps
+flat timing, least setup / hold margin         42.0 / 12.0 ps   30.1 / 13.4 ps
+timing model optimism, worst                   0.9 ps           1.5 ps
 static drop, bank / lookup/replay / top        0.37% / 0.12% /  0.28% / 0.12% /
-grid, partition basis                          1.89%            1.89%
+grid, partition basis                          1.89%            1.90%
 =============================================  ===============  ===============
 
 The ring, the scan shift, the reset bounds of one ``clk`` period and the

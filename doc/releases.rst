@@ -22,9 +22,9 @@ Release  Commit    Sign-off run          Run records
 1.0.1    f7a70d5   ``make signoff`` and  Release 1.0.1 sign-off, DRC windows
                    ``make handoff`` of   of both revisions
                    f7a70d5
-1.1      fc0a5c0   ``make signoff`` and  1.3 GHz grade, trial and closure;
-                   ``make handoff`` of   Release 1.1 sign-off; DRC windows of
-                   fc0a5c0               the 1.3 GHz grade
+1.1      pending   ``make signoff`` of   1.3 GHz grade, trial and closure;
+                   42061b4, ``make       Release 1.1 sign-off runs; DRC
+                   handoff`` of 62d8e4c  windows of the 1.3 GHz grade
 =======  ========  ====================  ==========================================
 
 ==============
@@ -112,6 +112,63 @@ release run's only in their date fields.
 
 The following stays open at release 1.0.1:
 
+* ECO 2 alone on the base top, which is part of neither revision's
+  hand-off, was checked by DRC only on the windows of its sign-off run.
+* The timing models were compared at one slew and load point of each
+  table, in the functional mode only.
+* Macro timing rests on typical-only views with a 10% derate, and power and
+  drop on the specified macro power and the views' power.
+* ECO 1 awaits the customer's security approval.
+
+==============================
+4. Release 1.1, in Preparation
+==============================
+
+Release 1.1 adds a 1.3 GHz grade of the base revision (Puku-KC
+Specification, section 14), built from the same RTL on the same outlines,
+floorplans and top pins, so that the chip top can take either grade
+without a change to its floorplan. The release's 1.2 GHz revisions are
+unchanged. It adds the following:
+
+* ``make GRADE=g1300`` builds the grade in ``build/g1300`` from its own
+  constraints and settings, and ``make signoff``, ``make handoff``,
+  ``make ci`` and ``make drc-windows`` run it after the release.
+* Three sign-off configurations, ``kc_bank-g1300``, ``kc_lookup-g1300`` and
+  ``kc_slice-g1300``, with the grade's locked limits.
+* The grade's own checks: flat timing, scan shift, the four-state check,
+  the model check and the targets, at the grade's constraints.
+* The grade's top takes every signal pin from the release's top floorplan.
+* The GDS is written without time stamps, so that a rebuild writes the same
+  file.
+
+One ``make THREADS=10 signoff`` from a clean checkout of commit 42061b4,
+with an empty build folder and the locked limits beside the checkout, gave
+SIGNOFF PASS at ``kc_bank`` (29 checks), ``kc_lookup`` (28), ``kc_slice``
+(30), ``kc_bank-eco1`` (30), ``kc_slice-eco12`` (31), ``kc_slice-eco2``
+(31), ``kc_bank-g1300`` (29), ``kc_lookup-g1300`` (28) and
+``kc_slice-g1300`` (30) in the one run. The release's own checks passed,
+and so did the grade's but its model check: the grade's hand-off views
+stopped on a line of the grade's top settings that read a variable which
+only the layout stages set, so the model check found no views. Commit
+62d8e4c moved that line into the top's floorplan script. One ``make
+THREADS=12 handoff`` from commit 62d8e4c on the same build then rebuilt the
+release's top and the grade's top, whose final DEF, netlist and GDS came out
+unchanged, wrote the views of both revisions and of the grade and passed
+both model checks (run record Release 1.1 sign-off runs). Every final DEF
+and netlist of the release's configurations equals that of release 1.0.1,
+and their GDS files equal those of release 1.0.1 once the date fields of the
+latter are cleared.
+
+Release 1.1 is not yet made: one ``make signoff`` and one ``make handoff``
+of a single commit, from a clean checkout, are still to run.
+
+The following stays open:
+
+* The clean run of a single commit named above.
+* Sign-off's DRC has drawn 200 of the 241 windows to cover on the grade's
+  top and 42 of the 45 of its key bank, with no judged marker (run record
+  DRC windows of the 1.3 GHz grade). The rest are listed in
+  ``signoff/pending``.
 * ECO 2 alone on the base top, which is part of neither revision's
   hand-off, was checked by DRC only on the windows of its sign-off run.
 * The timing models were compared at one slew and load point of each

@@ -157,9 +157,11 @@ under the bound of one period. The grade's own worst ring path is a
 register path inside the ring synchroniser, timed at the core clock.
 
 The flat timing of the three levels (``make GRADE=g1300 flat-timing``)
-passed in both modes: setup 30.2 ps at the slow corner and hold 10.7 ps at
-the fast corner in the functional mode, with the nets across partition
-edges joined, and its five bad cases failed. The timing views state
+passed in both modes. On the first build of the top it read 30.2 ps of
+setup at the slow corner and 10.7 ps of hold at the fast corner in the
+functional mode, with the nets across partition edges joined, and on the
+build with the release's pins 30.1 ps and 13.4 ps. Its five bad cases
+failed. The timing views state
 minimum periods of 740.9 ps (bank) and 743.0 ps (lookup/replay), under the
 grade's 769.2 ps.
 

@@ -168,3 +168,23 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,instances,dens
 2026-12-26,kc_slice_eco12,drc_seed_117,,,,,0,,,,2026-12-26-drc-windows.rst
 2026-12-26,kc_slice,flat_timing_rerun,42.0,0.0,12.0,,,,,,2026-12-26-recheck-shared-parasitics.rst
 2026-12-26,kc_slice,model_check_rerun,,,,,,,,,2026-12-26-recheck-shared-parasitics.rst
+2026-12-26,kc_bank_g1300,synth,,,,,,700.2,4010,,2026-12-26-g1300-trial.rst
+2026-12-26,kc_bank_g1300,place,100.0,0.0,13.8,,,862.5,5546,0.491,2026-12-26-g1300-trial.rst
+2026-12-26,kc_bank_g1300,final,27.8,0.0,13.0,0,0,930.3,6296,0.529,2026-12-26-g1300-trial.rst
+2026-12-26,kc_lookup_g1300,synth,,,,,,899.5,5218,,2026-12-26-g1300-trial.rst
+2026-12-26,kc_lookup_g1300,place,77.5,0.0,14.1,,,1190.4,7212,0.550,2026-12-26-g1300-trial.rst
+2026-12-26,kc_lookup_g1300,final,26.4,0.0,13.4,0,0,1418.9,9764,0.656,2026-12-26-g1300-trial.rst
+2026-12-26,kc_slice_g1300,synth,,,,,,734.8,4779,,2026-12-26-g1300-trial.rst
+2026-12-26,kc_slice_g1300,place,74.1,0.0,-21.0,,,1206.1,9855,0.108,2026-12-26-g1300-trial.rst
+2026-12-26,kc_slice_g1300,final,42.9,0.0,10.7,0,0,1273.4,11083,0.114,2026-12-26-g1300-trial.rst
+2026-12-26,kc_slice_g1300,place_release_pins,63.5,0.0,-21.2,,,1173.9,9819,0.105,2026-12-26-g1300-trial.rst
+2026-12-26,kc_slice_g1300,final_release_pins,28.9,0.0,13.9,0,0,1271.2,11015,0.114,2026-12-26-g1300-trial.rst
+2026-12-26,kc_bank,final,50.4,0.0,13.6,,0,937.6,6411,0.533,2026-12-26-release-1.1-signoff.rst
+2026-12-26,kc_lookup,final,38.0,0.0,12.0,,0,1392.7,9512,0.644,2026-12-26-release-1.1-signoff.rst
+2026-12-26,kc_slice,final,64.8,0.0,13.8,,0,1312.5,11210,0.117,2026-12-26-release-1.1-signoff.rst
+2026-12-26,kc_bank_eco1,final,49.4,0.0,13.6,,0,941.4,6435,0.535,2026-12-26-release-1.1-signoff.rst
+2026-12-26,kc_slice_eco12,final,64.8,0.0,11.7,,0,1318.3,11256,0.118,2026-12-26-release-1.1-signoff.rst
+2026-12-26,kc_slice_eco2,final,64.8,0.0,11.7,,0,1318.3,11256,0.118,2026-12-26-release-1.1-signoff.rst
+2026-12-26,kc_bank_g1300,final,27.8,0.0,13.0,,0,930.3,6296,0.529,2026-12-26-release-1.1-signoff.rst
+2026-12-26,kc_lookup_g1300,final,26.4,0.0,13.4,,0,1418.9,9764,0.656,2026-12-26-release-1.1-signoff.rst
+2026-12-26,kc_slice_g1300,final,28.9,0.0,13.9,,0,1271.2,11015,0.114,2026-12-26-release-1.1-signoff.rst
