@@ -39,6 +39,12 @@ release's layouts the same seeds drew nearly the same windows, but about
 one window in ten of each seed falls elsewhere on the grade's top, so the
 release's seed list does not cover the grade's top by itself.
 
+Three runs, seeds 47 and 49 on the top and 6 on the bank, stopped when the
+disk filled (``OSError: [Errno 28] No space left on device``) and are not
+counted. Seed 6 on the bank was run again and drew no new window. The runs
+of seeds 7 on the bank and 47 on the top that were under way when the work
+stopped are not counted either.
+
 2. Open
 -------
 

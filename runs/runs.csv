@@ -188,3 +188,34 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,instances,dens
 2026-12-26,kc_bank_g1300,final,27.8,0.0,13.0,,0,930.3,6296,0.529,2026-12-26-release-1.1-signoff.rst
 2026-12-26,kc_lookup_g1300,final,26.4,0.0,13.4,,0,1418.9,9764,0.656,2026-12-26-release-1.1-signoff.rst
 2026-12-26,kc_slice_g1300,final,28.9,0.0,13.9,,0,1271.2,11015,0.114,2026-12-26-release-1.1-signoff.rst
+2026-12-26,kc_slice_g1300,drc_seed_1,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice_g1300,drc_seed_2,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice_g1300,drc_seed_3,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice_g1300,drc_seed_4,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice_g1300,drc_seed_5,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice_g1300,drc_seed_6,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice_g1300,drc_seed_7,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice_g1300,drc_seed_8,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice_g1300,drc_seed_9,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice_g1300,drc_seed_10,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice_g1300,drc_seed_23,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice_g1300,drc_seed_25,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice_g1300,drc_seed_27,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice_g1300,drc_seed_36,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice_g1300,drc_seed_37,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice_g1300,drc_seed_41,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice_g1300,drc_seed_45,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_bank_g1300,drc_seed_1,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_bank_g1300,drc_seed_2,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_bank_g1300,drc_seed_3,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_bank_g1300,drc_seed_4,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_bank_g1300,drc_seed_5,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_bank_g1300,drc_seed_6,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice_g1300,drc_seed_47_disk_full,,,,,,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice_g1300,drc_seed_49_disk_full,,,,,,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_bank_g1300,drc_seed_6_disk_full,,,,,,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_bank_g1300,signoff_dev,30.1,0.0,8.1,,0,905.0,6296,,2026-12-26-g1300-trial.rst
+2026-12-26,kc_lookup_g1300,signoff_dev,35.6,0.0,12.3,,0,1398.5,9764,,2026-12-26-g1300-trial.rst
+2026-12-26,kc_slice_g1300,signoff_dev_first_pins,44.0,0.0,10.8,,0,1191.7,11078,,2026-12-26-g1300-trial.rst
+2026-12-26,kc_slice_g1300,signoff_dev_release_pins,32.0,0.0,14.3,,0,1189.6,11010,,2026-12-26-g1300-trial.rst
+2026-12-26,kc_slice_g1300,signoff_42061b4_handoff_views_stopped,32.0,0.0,14.3,,0,1189.6,11010,,2026-12-26-release-1.1-signoff.rst
