@@ -72,11 +72,12 @@ CORNERS     := slow typical fast
 
 # Files of other levels that a stage reads: the lookup/replay floorplan lines
 # its pins up with the bank's, and the top places the partitions' abstracts
-# and times them by their views. A grade's top takes its pins from the
-# release's top floorplan, which a rule of the release builds.
+# and times them by their views. A grade's top takes its pins from a list
+# written from the release's top floorplan, which a rule of the release
+# builds.
 kc_lookup_floorplan_reads = $(BUILD)/kc_bank/floorplan.def
 kc_slice_floorplan_reads  = $(foreach block,$(kc_slice_BOXES),$(BUILD)/$(block)/$(block).lef) \
-                            $(if $(GRADE),$(RELEASE_BUILD)/kc_slice/floorplan.def)
+                            $(if $(GRADE),$(BUILD)/kc_slice/release.pins)
 kc_slice_stage_reads      = $(foreach block,$(kc_slice_BOXES),$(foreach corner,$(CORNERS),$(BUILD)/$(block)/$(block)_$(corner).lib))
 stage_reads  = $($(1)_$(2)_reads) $($(1)_stage_reads)
 stage_needs  = $(patsubst %.def,%.odb,$(call stage_reads,$(1),$(2)))
@@ -149,7 +150,8 @@ GDS_MERGE = LEFS="$(KIT_LEFS) $(foreach macro,$($(1)_MACROS),$(PLATFORM_DIR)/lef
 PNR_ENV = BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SEED=$(SEED) \
 	PLATFORM_DIR=$(PLATFORM_DIR) VT="$(VT)" DONT_USE="$(PNR_DONT_USE)" \
 	SLOW_LIBS="$(SLOW_LIBS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
-	SDC=$(call SDC_FUNC,$(1)) PNR_HOOKS=$(PNR_HOOKS) GRADE=$(GRADE)
+	SDC=$(call SDC_FUNC,$(1)) PNR_HOOKS=$(PNR_HOOKS) GRADE=$(GRADE) \
+	RELEASE_PINS=$(if $(and $(GRADE),$(filter kc_slice,$(1))),$(BUILD)/kc_slice/release.pins)
 
 define pnr_rule
 $(call hash_rule,$(1),$(2),$(call pnr_inputs,$(1),$(2)),$(call pnr_settings,$(1)),$(prev_$(2)),$(BUILD)/$(1)/$(2).odb)
@@ -173,6 +175,13 @@ $(foreach level,$(LEVELS),$(foreach stage,$(filter-out synth,$(STAGES)),$(eval $
 ifneq ($(GRADE),)
 $(RELEASE_BUILD)/kc_slice/floorplan.odb:
 	$(MAKE) GRADE= kc_slice-floorplan
+
+# The list is written again whenever the release's floorplan or the script
+# is newer; the grade's floorplan hashes its content.
+$(BUILD)/kc_slice/release.pins: $(RELEASE_BUILD)/kc_slice/floorplan.odb flow/kc_slice/release_pins.tcl
+	@mkdir -p $(@D)/logs
+	@PIN_DB=$(RELEASE_BUILD)/kc_slice/floorplan.odb PIN_LIST=$@ \
+	$(PNR_RUN) -threads 1 flow/kc_slice/release_pins.tcl > $(@D)/logs/release_pins.log 2>&1 || { tail -20 $(@D)/logs/release_pins.log; exit 1; }
 endif
 
 # plain stage names act on LEVEL

@@ -258,25 +258,24 @@ set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {$die_height / 2 - 
 set_io_pin_constraint -group -order -pin_names $lookup_pins
 
 # A speed grade puts every signal pin where the release's floorplan has it,
-# so that the chip routes to either grade alike. The grade's build folder
-# stands inside the release's.
+# so that the chip routes to either grade alike. The list of those pins is
+# written from the release's floorplan database (release_pins.tcl), and
+# make passes its path.
 if {[info exists ::level_release_pins] && $::level_release_pins} {
-  set reference_file [file join [file dirname [file dirname $::env(BUILD_DIR)]] kc_slice floorplan.def]
-  set in [open $reference_file]
-  set reference [read $in]
-  close $in
-  set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  if {![info exists ::env(RELEASE_PINS)] || $::env(RELEASE_PINS) eq ""} {
+    error "floorplan: the grade's top needs RELEASE_PINS, the release's pin list"
+  }
+  set in [open $::env(RELEASE_PINS)]
   set copied 0
-  foreach {match name layer x1 y1 x2 y2 x y} [regexp -all -inline -- $pattern $reference] {
-    set centre [list [expr {($x + ($x1 + $x2) / 2.0) / $dbu}] [expr {($y + ($y1 + $y2) / 2.0) / $dbu}]]
-    set size [list [expr {($x2 - $x1) / double($dbu)}] [expr {($y2 - $y1) / double($dbu)}]]
-    place_pin -pin_name $name -layer $layer -location $centre -pin_size $size
+  foreach line [split [string trim [read $in]] "\n"] {
+    lassign $line name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
     incr copied
   }
+  close $in
   set signals [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
   if {$copied != $signals} {
-    error "floorplan: $copied pins in $reference_file, $signals signal ports here"
+    error "floorplan: $copied pins in $::env(RELEASE_PINS), $signals signal ports here"
   }
 } else {
   place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks -corner_avoidance 2.0
