@@ -258,24 +258,23 @@ $(addsuffix -clean,$(LEVELS)): %-clean:
 CHECK_LEVELS ?= $(LEVELS)
 CHECK_RUN = PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
+# A top is read with its partitions' abstracts.
+check_env = CHECK_LEVEL=$(1) CHECK_LEFS="$(foreach block,$($(1)_BOXES),$(BUILD)/$(block)/$(block).lef)"
+
 check:
-	@for level in $(CHECK_LEVELS); do \
-	  for stage in floorplan gplace; do \
-	    test -f $(BUILD)/$$level/$$stage.def || { echo "check: $$level has no $$stage layout to check"; exit 1; }; \
-	    CHECK_LEVEL=$$level CHECK_STAGE=$$stage CHECK_DEF=$(BUILD)/$$level/$$stage.def $(CHECK_RUN) 2>&1 | grep -v '^\[INFO\|^read ' ; \
+	@$(foreach level,$(CHECK_LEVELS),for stage in floorplan gplace; do \
+	    test -f $(BUILD)/$(level)/$$stage.def || { echo "check: $(level) has no $$stage layout to check"; exit 1; }; \
+	    $(call check_env,$(level)) CHECK_STAGE=$$stage CHECK_DEF=$(BUILD)/$(level)/$$stage.def $(CHECK_RUN) 2>&1 | grep -v '^\[INFO\|^read ' ; \
 	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
-	  done; \
-	done
-	@for level in $(CHECK_LEVELS); do \
-	  for case in $$(ls tests/cases/check_floorplan_$${level}_*.tcl tests/cases/check_density_$${level}_*.tcl 2>/dev/null); do \
-	    stage=$$(case $$case in *check_density_*) echo floorplan;; *) echo gplace;; esac); \
-	    log=$(BUILD)/$$level/reports/$$(basename $$case .tcl).log; \
-	    if CHECK_LEVEL=$$level CHECK_STAGE=$$stage CHECK_DEF=$(BUILD)/$$level/$$stage.def CHECK_EDIT=$$case $(CHECK_RUN) > $$log 2>&1; then \
+	  done; )
+	@$(foreach level,$(CHECK_LEVELS),for case in $$(ls tests/cases/check_floorplan_$(level)_*.tcl tests/cases/check_density_$(level)_*.tcl 2>/dev/null); do \
+	    stage=gplace; test "$${case#*check_density_}" = "$$case" || stage=floorplan; \
+	    log=$(BUILD)/$(level)/reports/$$(basename $$case .tcl).log; \
+	    if $(call check_env,$(level)) CHECK_STAGE=$$stage CHECK_DEF=$(BUILD)/$(level)/$$stage.def CHECK_EDIT=$$case $(CHECK_RUN) > $$log 2>&1; then \
 	      echo "check: bad case $$case passed"; exit 1; \
 	    fi; \
 	    echo "check: bad case $$case fails:"; grep '^FAIL' $$log || { echo "check: $$case stopped without a verdict"; exit 1; }; \
-	  done; \
-	done
+	  done; )
 
 # ===========================================================================
 # Builds and integration

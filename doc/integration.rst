@@ -158,7 +158,10 @@ north   M5     ``scan_en``, ``test_mode``, ``scan_in``,             56 pins in f
 Every signal pin is a 0.024 x 0.084 um shape at the outline, on the track
 grid of its layer. The supply pins are the M9 straps, 1.6 um wide and
 running north to south over the whole height: VDD at x = 5.2 + 8k um (29
-straps) and VSS at x = 1.2 + 8k um (30 straps).
+straps) and VSS at x = 1.2 + 8k um (30 straps). The grid also marks as
+supply pins the ends of its M1, M2 and M8 stripes where they meet the
+outline, as slivers at most 0.04 um deep; the chip connects to the M9
+straps.
 
 =========
 4. Clocks

@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------------------
 # check_floorplan.tcl : placed design against the floorplan and scan targets
 # ---------------------------------------------------------------------------
-# CHECK_LEVEL=L CHECK_DEF=F [CHECK_STAGE=S] [CHECK_EDIT=E.tcl] openroad -exit scripts/check_floorplan.tcl
+# CHECK_LEVEL=L CHECK_DEF=F [CHECK_LEFS=...] [CHECK_STAGE=S] [CHECK_EDIT=E.tcl] openroad -exit scripts/check_floorplan.tcl
 # CHECK_STAGE floorplan checks the density alone, on the floorplan's layout;
 # gplace (the default) checks the rest, on the globally placed layout.
 # CHECK_EDIT is sourced after the DEF is read, to damage a copy on purpose;
@@ -36,6 +36,12 @@ foreach flavour {L R SL} {
 }
 foreach macro $::level_macros {
   read_lef $platform/lef/$macro.lef
+}
+# a top's partitions, from their abstracts
+if {[info exists ::env(CHECK_LEFS)]} {
+  foreach lef $::env(CHECK_LEFS) {
+    read_lef $lef
+  }
 }
 read_def $def
 if {$edit ne ""} {
@@ -93,6 +99,12 @@ lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 
 # The plan measures the density at the floorplan, where the sizes come from.
 if {$stage eq "floorplan"} {
+  # The plan gives the top no density figure: its cells stand in the
+  # channels, which the outline and channel checks hold.
+  if {[info exists ::level_partitions] && ![info exists ::level_density]} {
+    puts "check_floorplan: $level has no density in the plan (cells in channels), none checked"
+    exit 0
+  }
   if {![info exists ::level_density]} {
     puts "check_floorplan: $level has no planned density"
     exit 1
@@ -184,6 +196,11 @@ proc pin_side {x0 y0 x1 y1} {
   return inside
 }
 
+# A top lists its lookup interface apart, on the west edge.
+set edges_of_pins $::level_pins
+if {[info exists ::level_lookup_pins]} {
+  dict lappend edges_of_pins left {*}$::level_lookup_pins
+}
 set wrong_side {}
 set wrong_layer {}
 set unplaced {}
@@ -192,7 +209,7 @@ foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set edge ""
-  dict for {candidate patterns} $::level_pins {
+  dict for {candidate patterns} $edges_of_pins {
     foreach pattern $patterns {
       if {$edge eq "" && [string match $pattern $name]} {
         set edge $candidate
@@ -226,14 +243,26 @@ verdict pin_layers [expr {![llength $wrong_layer]}] "[llength $wrong_layer] on a
 # Layers of wires and supply pins
 # ===========================================================================
 
+# The requirements give a partition M1 to M6 and the top M7 for signals,
+# with M8 and M9 for power alone, where the top's supply pins stand for the
+# chip's bumps.
 set top_level [[[ord::get_db_tech] findLayer $::level_max_layer] getRoutingLevel]
+if {[info exists ::level_partitions]} {
+  set power_top_layer M9
+  set power_pin_layer M9
+} else {
+  set power_top_layer $::level_max_layer
+  set power_pin_layer $::level_power_pin_layer
+}
+set power_top_level [[[ord::get_db_tech] findLayer $power_top_layer] getRoutingLevel]
 set too_high {}
 foreach net [$block getNets] {
+  set limit [expr {[$net getSigType] in {POWER GROUND} ? $power_top_level : $top_level}]
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire isVia]} continue
       set layer [$wire getTechLayer]
-      if {[$layer getRoutingLevel] > $top_level} {
+      if {[$layer getRoutingLevel] > $limit} {
         lappend too_high "[$net getName] [$layer getName]"
       }
     }
@@ -241,26 +270,40 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $limit} {
         lappend too_high "[$net getName] [[$shape getTechLayer] getName]"
       }
     }
   }
 }
 verdict routing_layers [expr {![llength [lsort -unique $too_high]]}] \
-  "wires up to $::level_max_layer; above: [lrange [lsort -unique $too_high] 0 4]"
+  "signal wires up to $::level_max_layer, power up to $power_top_layer; above: [lrange [lsort -unique $too_high] 0 4]"
 
+# A top's grid also marks where its M1, M2 and M8 stripes meet the outline
+# as pins; those shapes must be slivers at the edge, and the M9 straps the
+# pins over the die.
 set supply_pins {}
+set inner {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} continue
   foreach bpin [$bterm getBPins] {
     foreach shape [$bpin getBoxes] {
-      lappend supply_pins [[$shape getTechLayer] getName]
+      set layer [[$shape getTechLayer] getName]
+      lappend supply_pins $layer
+      if {$layer ne $power_pin_layer} {
+        lassign [box_um $shape] x0 y0 x1 y1
+        set at_edge [expr {($x0 - $die_x0 < 0.001 || $die_x1 - $x1 < 0.001) && $x1 - $x0 <= 0.05
+                        || ($y0 - $die_y0 < 0.001 || $die_y1 - $y1 < 0.001) && $y1 - $y0 <= 0.05}]
+        if {![info exists ::level_partitions] || !$at_edge} {
+          lappend inner "[$bterm getName] $layer"
+        }
+      }
     }
   }
 }
 set supply_layers [lsort -unique $supply_pins]
-verdict supply_pins [expr {$supply_layers eq [list $::level_power_pin_layer]}] "supply pins on $supply_layers"
+verdict supply_pins [expr {$power_pin_layer in $supply_layers && ![llength $inner]}] \
+  "supply pins on $supply_layers, planned $power_pin_layer[expr {[info exists ::level_partitions] ? " and edge slivers" : ""}]; elsewhere: [lrange [lsort -unique $inner] 0 4]"
 
 # ===========================================================================
 # Scan chains
@@ -304,7 +347,8 @@ proc chain_members {index} {
 
 set chain_count [tcl::mathop::+ {*}[dict values $::level_scan_domains]]
 set on_chains {}
-set chain 0
+# A top's chains are numbered after those of its partitions.
+set chain [expr {[info exists ::level_scan_first] ? $::level_scan_first : 0}]
 dict for {domain count} $::level_scan_domains {
   for {set i 0} {$i < $count} {incr i} {
     if {[catch {chain_members $chain} members]} {
@@ -325,13 +369,28 @@ set scan_flops [lmap inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   $inst getName
 }]
+# Flip-flops that the level keeps off the chains (its synchronisers) are
+# counted apart.
+set kept {}
 set plain [lmap inst [$block getInsts] {
   if {![regexp {^DFF(H|L)Q} [[$inst getMaster] getName]]} continue
+  set skip 0
+  if {[info exists ::level_scan_skip]} {
+    foreach pattern $::level_scan_skip {
+      if {[string match $pattern [$inst getName]]} {
+        set skip 1
+      }
+    }
+  }
+  if {$skip} {
+    lappend kept [$inst getName]
+    continue
+  }
   $inst getName
 }]
 verdict chains_cover [expr {[llength [lsort -unique $on_chains]] == [llength $scan_flops] && [llength $on_chains] == [llength $scan_flops]}] \
   "[llength $on_chains] of [llength $scan_flops] scan flip-flops on $chain_count chains, each once"
-verdict plain_flops [expr {![llength $plain]}] "[llength $plain] flip-flops without scan [lrange $plain 0 4]"
+verdict plain_flops [expr {![llength $plain]}] "[llength $plain] flip-flops without scan [lrange $plain 0 4], [llength $kept] kept off by plan"
 
 # ===========================================================================
 # Top outline and channels
@@ -344,7 +403,7 @@ if {[info exists ::level_partitions]} {
 
   set parts {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $::level_partitions} {
+    if {[dict exists $::level_partitions [$inst getName]]} {
       lappend parts [box_um [$inst getBBox]]
     }
   }

@@ -9,14 +9,15 @@ TCLSH         ?= tclsh
 CHECK_DIR     := $(BUILD)/checks
 CHECK_LIMIT   := timeout 1800
 CHECK_THREADS := 4
-OWN_CHECKS    := flat-timing scan-shift eco-scan xcheck model-check targets
+OWN_CHECKS    := check flat-timing scan-shift eco-scan xcheck model-check targets
 ifneq ($(GRADE),)
-OWN_CHECKS    := flat-timing scan-shift xcheck model-check targets
+OWN_CHECKS    := check flat-timing scan-shift xcheck model-check targets
 endif
 
 .PHONY: own-checks $(OWN_CHECKS)
 
-# Every check runs, and the failed ones are named at the end. The targets
+# Every check runs, and the failed ones are named at the end. The floorplan
+# check (make check) holds every level to the plan first. The targets
 # read the flat timing, so they come last.
 own-checks:
 	@failed=""; \
