@@ -20,12 +20,16 @@ drc_seeds.kc_slice        := 1 2 3 4 5 6 7 8 9 10 23 25 27 36 37 41 45 47 49 55 
 drc_seeds.kc_slice.eco12  := $(drc_seeds.kc_slice)
 
 # A grade's configurations are named LEVEL.GRADE, and their runs and layouts
-# stand under the level's own name in the grade's build folder.
+# stand under the level's own name in the grade's build folder. A seed draws
+# other windows on other layouts, so each grade has its own seeds, chosen by
+# the windows that each draws on the grade's GDS (run record DRC windows of
+# the 1.3 GHz grade).
+drc_seeds.kc_bank.g1300   := 1 2 3 4 5 6 7 10 11
+drc_seeds.kc_lookup.g1300 :=
+drc_seeds.kc_slice.g1300  := 1 2 3 4 5 6 7 8 9 10 20 23 25 27 36 37 41 45 47 57 64 78 84 85 93 96 100 \
+                             102 105 106 114 117
 ifneq ($(GRADE),)
 DRC_CONFIGS := kc_bank.$(GRADE) kc_lookup.$(GRADE) kc_slice.$(GRADE)
-drc_seeds.kc_bank.$(GRADE)   := $(drc_seeds.kc_bank)
-drc_seeds.kc_lookup.$(GRADE) := $(drc_seeds.kc_lookup)
-drc_seeds.kc_slice.$(GRADE)  := $(drc_seeds.kc_slice)
 endif
 drc_name   = $(if $(GRADE),$(basename $(1)),$(subst .,-,$(1)))
 drc_folder = $(if $(GRADE),$(basename $(1)),$(subst .,_,$(1)))
