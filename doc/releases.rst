@@ -22,9 +22,11 @@ Release  Commit    Sign-off run          Run records
 1.0.1    f7a70d5   ``make signoff`` and  Release 1.0.1 sign-off, DRC windows
                    ``make handoff`` of   of both revisions
                    f7a70d5
-1.1      pending   ``make signoff`` of   1.3 GHz grade, trial and closure;
-                   42061b4, ``make       Release 1.1 sign-off runs; DRC
-                   handoff`` of 62d8e4c  windows of the 1.3 GHz grade
+1.1      46d6541   ``make signoff`` and  Release 1.1, one sign-off and
+                   ``make handoff`` of   hand-off of commit 46d6541; 1.3 GHz
+                   46d6541               grade, trial and closure; Release
+                                         1.1 sign-off runs; DRC windows of
+                                         the 1.3 GHz grade
 =======  ========  ====================  ==========================================
 
 ==============
@@ -120,9 +122,9 @@ The following stays open at release 1.0.1:
   drop on the specified macro power and the views' power.
 * ECO 1 awaits the customer's security approval.
 
-==============================
-4. Release 1.1, in Preparation
-==============================
+================
+4. Release 1.1
+================
 
 Release 1.1 adds a 1.3 GHz grade of the base revision (Puku-KC
 Specification, section 14), built from the same RTL on the same outlines,
@@ -137,38 +139,43 @@ unchanged. It adds the following:
   ``kc_slice-g1300``, with the grade's locked limits.
 * The grade's own checks: flat timing, scan shift, the four-state check,
   the model check and the targets, at the grade's constraints.
-* The grade's top takes every signal pin from the release's top floorplan.
+* The grade's top takes every signal pin from the release's top floorplan,
+  through a list written from that floorplan's database.
 * The GDS is written without time stamps, so that a rebuild writes the same
   file.
 
-One ``make THREADS=10 signoff`` from a clean checkout of commit 42061b4,
-with an empty build folder and the locked limits beside the checkout, gave
-SIGNOFF PASS at ``kc_bank`` (29 checks), ``kc_lookup`` (28), ``kc_slice``
-(30), ``kc_bank-eco1`` (30), ``kc_slice-eco12`` (31), ``kc_slice-eco2``
-(31), ``kc_bank-g1300`` (29), ``kc_lookup-g1300`` (28) and
-``kc_slice-g1300`` (30) in the one run. The release's own checks passed,
-and so did the grade's but its model check: the grade's hand-off views
-stopped on a line of the grade's top settings that read a variable which
-only the layout stages set, so the model check found no views. Commit
-62d8e4c moved that line into the top's floorplan script. One ``make
-THREADS=12 handoff`` from commit 62d8e4c on the same build then rebuilt the
-release's top and the grade's top, whose final DEF, netlist and GDS came out
-unchanged, wrote the views of both revisions and of the grade and passed
-both model checks (run record Release 1.1 sign-off runs). Every final DEF
-and netlist of the release's configurations equals that of release 1.0.1,
-and their GDS files equal those of release 1.0.1 once the date fields of the
-latter are cleared.
+One ``make THREADS=10 signoff`` and one ``make THREADS=10 handoff`` from a
+clean checkout of commit 46d6541, with an empty build folder and the
+locked limits beside the checkout, gave SIGNOFF PASS at ``kc_bank`` (29
+checks), ``kc_lookup`` (28), ``kc_slice`` (30), ``kc_bank-eco1`` (30),
+``kc_slice-eco12`` (31), ``kc_slice-eco2`` (31), ``kc_bank-g1300`` (29),
+``kc_lookup-g1300`` (28) and ``kc_slice-g1300`` (30) in the one run, and
+the project's own checks of the release and of the grade and the hand-off's
+model checks passed (run record Release 1.1, one sign-off and hand-off of
+commit 46d6541). Every final DEF and netlist of the release's
+configurations equals that of release 1.0.1, and their GDS files equal
+those of release 1.0.1 once the date fields of the latter are cleared. The
+grade's worst slacks are +30.1 ps setup and +8.1 ps hold in the bank,
++35.6 and +12.3 ps in the lookup/replay partition, +32.0 and +14.3 ps at
+the top, and +30.1 and +13.4 ps in the flat timing; the worst optimism of
+its timing models is 1.5 ps, against 2 ps.
 
-Release 1.1 is not yet made: one ``make signoff`` and one ``make handoff``
-of a single commit, from a clean checkout, are still to run.
+An earlier ``make signoff`` of commit 42061b4 gave the same nine verdicts
+and figures, but its grade's hand-off views stopped on a settings line,
+and the ``make handoff`` that passed after the fix ran from another commit,
+62d8e4c (run record Release 1.1 sign-off runs).
 
-The following stays open:
+The commits after 46d6541 change checks and records only. Commit 48b01e8
+lets the floorplan check read the top and makes it one of the own checks,
+and 65598da lists the grade's own DRC seeds. On the build of the release
+run, ``make check`` and ``make GRADE=g1300 check`` passed at every level,
+and ``make GRADE=g1300 drc-windows`` found 45 of 45 windows of the bank,
+30 of 30 of the lookup/replay partition and 241 of 241 of the top drawn,
+with no marker that sign-off judges (run record DRC windows of the 1.3 GHz
+grade).
 
-* The clean run of a single commit named above.
-* Sign-off's DRC has drawn 200 of the 241 windows to cover on the grade's
-  top and 42 of the 45 of its key bank, with no judged marker (run record
-  DRC windows of the 1.3 GHz grade). The rest are listed in
-  ``signoff/pending``.
+The following stays open at release 1.1:
+
 * ECO 2 alone on the base top, which is part of neither revision's
   hand-off, was checked by DRC only on the windows of its sign-off run.
 * The timing models were compared at one slew and load point of each

@@ -149,6 +149,7 @@ The sign-off run and the hand-off run are of two commits, 42061b4 and
 62d8e4c, which differ only in where the grade's top finds the release's
 floorplan, and every layout that 62d8e4c rebuilt came out the same. One
 run of both from a clean checkout of one commit was not made, for lack of
-time, and release 1.1 waits for it. The first ``make handoff`` of 42061b4
+time here; it was made later for commit 46d6541 (run record Release 1.1,
+one sign-off and hand-off of commit 46d6541). The first ``make handoff`` of 42061b4
 started by the sign-off command line ran at the same time as the one of
 62d8e4c on the same build, and its log is not counted.

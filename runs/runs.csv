@@ -219,3 +219,30 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,instances,dens
 2026-12-26,kc_slice_g1300,signoff_dev_first_pins,44.0,0.0,10.8,,0,1191.7,11078,,2026-12-26-g1300-trial.rst
 2026-12-26,kc_slice_g1300,signoff_dev_release_pins,32.0,0.0,14.3,,0,1189.6,11010,,2026-12-26-g1300-trial.rst
 2026-12-26,kc_slice_g1300,signoff_42061b4_handoff_views_stopped,32.0,0.0,14.3,,0,1189.6,11010,,2026-12-26-release-1.1-signoff.rst
+2026-12-27,kc_bank,final,50.4,0.0,13.6,,0,937.6,6411,0.533,2026-12-26-release-1.1.rst
+2026-12-27,kc_lookup,final,38.0,0.0,12.0,,0,1392.7,9512,0.644,2026-12-26-release-1.1.rst
+2026-12-27,kc_slice,final,64.8,0.0,13.8,,0,1312.5,11210,0.117,2026-12-26-release-1.1.rst
+2026-12-27,kc_bank_eco1,final,49.4,0.0,13.6,,0,941.4,6435,0.535,2026-12-26-release-1.1.rst
+2026-12-27,kc_slice_eco12,final,64.8,0.0,11.7,,0,1318.3,11256,0.118,2026-12-26-release-1.1.rst
+2026-12-27,kc_slice_eco2,final,64.8,0.0,11.7,,0,1318.3,11256,0.118,2026-12-26-release-1.1.rst
+2026-12-27,kc_bank_g1300,final,27.8,0.0,13.0,,0,930.3,6296,0.529,2026-12-26-release-1.1.rst
+2026-12-27,kc_lookup_g1300,final,26.4,0.0,13.4,,0,1418.9,9764,0.656,2026-12-26-release-1.1.rst
+2026-12-27,kc_slice_g1300,final,28.9,0.0,13.9,,0,1271.2,11015,0.114,2026-12-26-release-1.1.rst
+2026-12-26,kc_bank_g1300,drc_seed_7,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_bank_g1300,drc_seed_10,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_bank_g1300,drc_seed_11,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice_g1300,drc_seed_20,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice_g1300,drc_seed_47,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice_g1300,drc_seed_57,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice_g1300,drc_seed_64,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice_g1300,drc_seed_78,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice_g1300,drc_seed_84,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice_g1300,drc_seed_85,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice_g1300,drc_seed_93,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice_g1300,drc_seed_96,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice_g1300,drc_seed_100,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice_g1300,drc_seed_102,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice_g1300,drc_seed_105,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice_g1300,drc_seed_106,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice_g1300,drc_seed_114,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice_g1300,drc_seed_117,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
