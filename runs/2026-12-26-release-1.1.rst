@@ -95,3 +95,8 @@ this build; its windows were drawn on the layouts of release 1.0.1, which
 this build reproduces byte for byte but for the GDS date fields (run record
 DRC windows of both revisions). CI was not part of this run; it ran on a
 clean checkout of the final commit.
+
+The floorplan check holds the top's lookup interface to the west edge, but
+not to the middle 48 um of that edge that the floorplan script asks for;
+no own check reads that span. The integration notes give the pins at
+y = 50.55 to 64.76 um, inside it, as read from the top's DEF.
