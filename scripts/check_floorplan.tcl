@@ -50,6 +50,8 @@ if {$edit ne ""} {
 
 set block [ord::get_db_block]
 set failures 0
+# A top places partitions; a partition places none.
+set is_top [info exists ::level_partitions]
 
 # Misses listed in signoff/pending under a key of the project's own (no
 # colon), named LEVEL_ITEM, print as open and do not fail. A listed key
@@ -101,7 +103,7 @@ lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 if {$stage eq "floorplan"} {
   # The plan gives the top no density figure: its cells stand in the
   # channels, which the outline and channel checks hold.
-  if {[info exists ::level_partitions] && ![info exists ::level_density]} {
+  if {$is_top && ![info exists ::level_density]} {
     puts "check_floorplan: $level has no density in the plan (cells in channels), none checked"
     exit 0
   }
@@ -247,7 +249,7 @@ verdict pin_layers [expr {![llength $wrong_layer]}] "[llength $wrong_layer] on a
 # with M8 and M9 for power alone, where the top's supply pins stand for the
 # chip's bumps.
 set top_level [[[ord::get_db_tech] findLayer $::level_max_layer] getRoutingLevel]
-if {[info exists ::level_partitions]} {
+if {$is_top} {
   set power_top_layer M9
   set power_pin_layer M9
 } else {
@@ -294,7 +296,7 @@ foreach bterm [$block getBTerms] {
         lassign [box_um $shape] x0 y0 x1 y1
         set at_edge [expr {($x0 - $die_x0 < 0.001 || $die_x1 - $x1 < 0.001) && $x1 - $x0 <= 0.05
                         || ($y0 - $die_y0 < 0.001 || $die_y1 - $y1 < 0.001) && $y1 - $y0 <= 0.05}]
-        if {![info exists ::level_partitions] || !$at_edge} {
+        if {!$is_top || !$at_edge} {
           lappend inner "[$bterm getName] $layer"
         }
       }
@@ -303,7 +305,7 @@ foreach bterm [$block getBTerms] {
 }
 set supply_layers [lsort -unique $supply_pins]
 verdict supply_pins [expr {$power_pin_layer in $supply_layers && ![llength $inner]}] \
-  "supply pins on $supply_layers, planned $power_pin_layer[expr {[info exists ::level_partitions] ? " and edge slivers" : ""}]; elsewhere: [lrange [lsort -unique $inner] 0 4]"
+  "supply pins on $supply_layers, planned $power_pin_layer[expr {$is_top ? " and edge slivers" : ""}]; elsewhere: [lrange [lsort -unique $inner] 0 4]"
 
 # ===========================================================================
 # Scan chains
@@ -396,7 +398,7 @@ verdict plain_flops [expr {![llength $plain]}] "[llength $plain] flip-flops with
 # Top outline and channels
 # ===========================================================================
 
-if {[info exists ::level_partitions]} {
+if {$is_top} {
   set width [expr {$die_x1 - $die_x0}]
   set height [expr {$die_y1 - $die_y0}]
   verdict outline [expr {abs($width - 2 * $height) <= 0.27}] [format "%.2f x %.2f um, 2:1 within a row" $width $height]

@@ -4,14 +4,7 @@
 # lkp_ready leaves the west edge for the south edge, on M4. The check must
 # fail on its side and its layer.
 
-set block [ord::get_db_block]
-set bterm [$block findBTerm lkp_ready]
-foreach bpin [$bterm getBPins] {
-  odb::dbBPin_destroy $bpin
-}
-set die [$block getDieArea]
-set layer [[ord::get_db_tech] findLayer M4]
-set bpin [odb::dbBPin_create $bterm]
+source tests/cases/pin_edit.tcl
+set die [[ord::get_db_block] getDieArea]
 set x [expr {([$die xMin] + [$die xMax]) / 3}]
-odb::dbBox_create $bpin $layer $x [$die yMin] [expr {$x + 24}] [expr {[$die yMin] + 84}]
-$bpin setPlacementStatus PLACED
+replace_pin lkp_ready M4 $x [$die yMin] [expr {$x + 24}] [expr {[$die yMin] + 84}]
