@@ -20,7 +20,8 @@ reads the release's top pins from a list written from the release's top
 floorplan database, in place of parsing its DEF text (46d6541). Before the
 run, the floorplan stage of both tops was run again from 46d6541 on the
 development build: both floorplan databases and DEF files came out
-byte-identical to those of the 42061b4 build.
+byte-identical to those of the 42061b4 build (rows ``floorplan_46d6541_*``
+of ``runs/runs.csv``).
 
 1. Verdicts
 -----------
@@ -79,7 +80,9 @@ rebuilding anything:
   release and 46.4% and 50.3% in the grade, against the plan's 46% and 50%;
   the top's 243 signal ports stand on their edges, its 1,573 scan
   flip-flops lie on 5 chains, its 22 synchroniser flip-flops stay off them
-  by plan, and its widest channel is 11.88 um.
+  by plan, and its widest channel is 11.88 um. Commit cfaec9b later gave
+  two of the bad cases one shared pin edit; ``make check`` on the
+  development build then gave the same verdicts and FAIL lines.
 * ``make GRADE=g1300 drc-windows`` (commit 65598da, which lists the grade's
   own seeds) found every seed run current and passed: 45 of 45 windows of
   the bank, 30 of 30 of the lookup/replay partition and 241 of 241 of the

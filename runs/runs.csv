@@ -246,3 +246,10 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,instances,dens
 2026-12-26,kc_slice_g1300,drc_seed_106,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
 2026-12-26,kc_slice_g1300,drc_seed_114,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
 2026-12-26,kc_slice_g1300,drc_seed_117,,,,,0,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_slice,floorplan_46d6541_pins_unchanged,106.2,0.0,-43.0,,,931.3,7573,0.083,2026-12-26-release-1.1.rst
+2026-12-26,kc_slice_g1300,floorplan_46d6541_pin_list,103.6,0.0,-43.0,,,931.1,7579,0.083,2026-12-26-release-1.1.rst
+2026-12-26,kc_slice_g1300,drc_window_cut_37_seeds_stopped,,,,,,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-26,kc_bank_g1300,drc_window_cut_10_seeds_stopped,,,,,,,,,2026-12-26-g1300-drc-windows.rst
+2026-12-27,all_levels,check_floorplan_46d6541_build,,,,,,,,,2026-12-26-release-1.1.rst
+2026-12-27,all_levels_g1300,check_floorplan_46d6541_build,,,,,,,,,2026-12-26-release-1.1.rst
+2026-12-27,all_levels_g1300,drc_windows_46d6541_build,,,,,0,,,,2026-12-26-release-1.1.rst
