@@ -197,17 +197,45 @@ $(STAGES) views: %: $(LEVEL)-%
 VIEW_STAGE ?= final
 VIEW_LEVELS := kc_bank kc_lookup
 
+# The router's timer computes a driver's delay into the via stack of an
+# output pin differently from the sign-off timer, so each model's clock to
+# output tables are set to the sign-off timer's figures for the extracted
+# layout (flow/views/output_timing.tcl). A view without extracted wires
+# (VIEW_STAGE=place) keeps the router's tables. The timer's notes on the
+# kit's own Liberty, on the physical cells, which have no timing, and on
+# the top's two clocks, whose periods have no common multiple, are the only
+# ones that its log may hold.
+STA             ?= sta
+STA_VERSION     := $(shell $(STA) -version 2>/dev/null | head -1)
+corner_kit       = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
+VIEW_NOTES_KNOWN = Warning 1212: .*/asap7sc7p5t_SIMPLE_.*timing group from output port\|Warning 198: .* module \(FILLER\|TAPCELL\|DECAP\)[A-Za-z0-9_]* not found\|Warning 1010: No common period was found between clocks clk and ring_clk\.
+# $(1) level, $(2) model as the router wrote it, $(3) its constraints,
+# $(4) netlist, $(5) SPEF, $(6) Liberty of the corner, $(7) prefix of the
+# work files, $(8) model out, $(9) log
+output_tables = { python3 flow/views/output_tables.py --plan $(2) $(7).plan \
+	  && LEVEL=$(1) LIBS="$(6)" NETLIST=$(4) SDC=$(3) SPEF=$(5) PLAN=$(7).plan OUT=$(7).outputs.txt \
+	     $(STA) -threads 1 -exit -no_init -no_splash flow/views/output_timing.tcl \
+	  && python3 flow/views/output_tables.py $(2) $(7).outputs.txt $(8).part; } > $(9) 2>&1 \
+	  && ! grep '^Warning\|^Error' $(9) | grep -v '$(VIEW_NOTES_KNOWN)' \
+	  && mv $(8).part $(8) || { tail -20 $(9); exit 1; }
+
+# $(1) level, $(2) corner, $(3) build folder, $(4) stage, $(5) settings: the
+# router's session, then the output tables
+view_corner = echo "$(1) views: $(2), logs in $(3)/logs/views_$(2).log and outputs_$(2).log" \
+	  && { STAGE=views CORNER=$(2) VIEW_STAGE=$(4) $(5) \
+	       $(PNR_RUN) -threads $(THREADS) flow/stages/views.tcl > $(3)/logs/views_$(2).log 2>&1 \
+	       || { tail -30 $(3)/logs/views_$(2).log; exit 1; }; } \
+	  && $(call PNR_LOG_CHECK,$(3)/logs/views_$(2).log) \
+	  && if [ -f $(3)/$(4).spef ]; then \
+	    $(call output_tables,$(1),$(3)/$(1)_$(2).model.lib,$(3)/views_$(2).sdc,$(3)/$(4).v,$(3)/$(4).spef,$(call corner_kit,$(2)),$(3)/$(1)_$(2),$(3)/$(1)_$(2).lib,$(3)/logs/outputs_$(2).log); \
+	  else mv $(3)/$(1)_$(2).model.lib $(3)/$(1)_$(2).lib; fi
+VIEW_INPUTS = flow/stages/views.tcl flow/views/output_timing.tcl flow/views/output_tables.py
+
 define views_rule
-$(call hash_rule,$(1),views,$(FLOW_COMMON) flow/$(1)/setup.tcl $(call grade_setup,$(1)) flow/stages/views.tcl $(call SDC_FUNC,$(1)),VIEW_STAGE=$(VIEW_STAGE) $(PNR_VERSION)$(if $(GRADE), GRADE=$(GRADE)),$(VIEW_STAGE),$(BUILD)/$(1)/$(1).lef)
+$(call hash_rule,$(1),views,$(FLOW_COMMON) flow/$(1)/setup.tcl $(call grade_setup,$(1)) $(VIEW_INPUTS) $(call SDC_FUNC,$(1)),VIEW_STAGE=$(VIEW_STAGE) $(PNR_VERSION) $(STA_VERSION)$(if $(GRADE), GRADE=$(GRADE)),$(VIEW_STAGE),$(BUILD)/$(1)/$(1).lef)
 
 $(BUILD)/$(1)/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) &: $(BUILD)/$(1)/views.hash | $(BUILD)/$(1)/$(VIEW_STAGE).odb
-	@for corner in $(CORNERS); do \
-	  echo "$(1) views: $$$$corner, log in $(BUILD)/$(1)/logs/views_$$$$corner.log"; \
-	  LEVEL=$(1) STAGE=views CORNER=$$$$corner VIEW_STAGE=$(VIEW_STAGE) $(call PNR_ENV,$(1)) \
-	  $(PNR_RUN) -threads $(THREADS) flow/stages/views.tcl > $(BUILD)/$(1)/logs/views_$$$$corner.log 2>&1 \
-	    || { tail -30 $(BUILD)/$(1)/logs/views_$$$$corner.log; exit 1; }; \
-	  $(call PNR_LOG_CHECK,$(BUILD)/$(1)/logs/views_$$$$corner.log) || exit 1; \
-	done
+	@$(foreach corner,$(CORNERS),$(call view_corner,$(1),$(corner),$(BUILD)/$(1),$(VIEW_STAGE),LEVEL=$(1) $(call PNR_ENV,$(1))) && ) true
 	@cp $(BUILD)/$(1)/views.hash $(BUILD)/$(1)/views.done
 
 $(1)-views: $(BUILD)/$(1)/$(1).lef
@@ -407,9 +435,8 @@ HANDOFF_ECO_BANK  ?= $(BUILD)/kc_bank_eco1
 HANDOFF_REVISIONS ?= $(if $(GRADE),$(GRADE),base $(if $(wildcard $(HANDOFF_ECO_SLICE)/final.odb),eco))
 
 HANDOFF_ENV    = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) VT="$(VT)" PNR_HOOKS=$(PNR_HOOKS)
-handoff_kit    = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
 # $(1) corner, $(2) bank folder, $(3) lookup folder
-handoff_libs   = $(call handoff_kit,$(1)) $(2)/kc_bank_$(1).lib $(3)/kc_lookup_$(1).lib
+handoff_libs   = $(call corner_kit,$(1)) $(2)/kc_bank_$(1).lib $(3)/kc_lookup_$(1).lib
 # $(1) log, $(2) settings, $(3) script
 handoff_run    = { $(2) $(HANDOFF_ENV) $(PNR_RUN) -threads $(THREADS) $(3) > $(1) 2>&1 || { tail -30 $(1); exit 1; }; } \
                  && $(call PNR_LOG_CHECK,$(1))
@@ -423,7 +450,8 @@ handoff-$(1): $(2)/final.odb $(3)/kc_bank.lef $(4)/kc_lookup.lef
 	@cp $(2)/final.gds $(HANDOFF_DIR)/$(1)/gds/kc_slice.gds
 	@$(foreach corner,$(CORNERS),$(call handoff_run,$(HANDOFF_DIR)/logs/$(1)/views_$(corner).log, \
 	  LEVEL=kc_slice CORNER=$(corner) SOURCE_DIR=$(2) OUT_DIR=$(HANDOFF_DIR)/$(1) WORK_DIR=$(HANDOFF_DIR)/logs/$(1) \
-	  SDC=$(call SDC_FUNC,kc_slice) LIBS="$(call handoff_libs,$(corner),$(3),$(4))",flow/handoff/views.tcl) && ) true
+	  SDC=$(call SDC_FUNC,kc_slice) LIBS="$(call handoff_libs,$(corner),$(3),$(4))",flow/handoff/views.tcl) \
+	  && $(call output_tables,kc_slice,$(HANDOFF_DIR)/logs/$(1)/kc_slice_$(corner).model.lib,$(HANDOFF_DIR)/logs/$(1)/views_$(corner).sdc,$(2)/final.v,$(2)/final.spef,$(call handoff_libs,$(corner),$(3),$(4)),$(HANDOFF_DIR)/logs/$(1)/kc_slice_$(corner),$(HANDOFF_DIR)/$(1)/lib/kc_slice_$(corner).lib,$(HANDOFF_DIR)/logs/$(1)/outputs_$(corner).log) && ) true
 	@cp $(3)/kc_bank.lef $(4)/kc_lookup.lef $(HANDOFF_DIR)/$(1)/lef/
 	@cp $(foreach corner,$(CORNERS),$(3)/kc_bank_$(corner).lib $(4)/kc_lookup_$(corner).lib) $(HANDOFF_DIR)/$(1)/lib/
 	@cp $(2)/final.v $(HANDOFF_DIR)/$(1)/netlist/kc_slice.v

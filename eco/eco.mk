@@ -98,16 +98,10 @@ endef
 # Abstract and timing views, each corner in a session of its own, with the
 # base level's name so that a top can take the revised partition.
 define eco_views_rule
-$(call hash_rule,$(2)_$(1),views,$(FLOW_COMMON) flow/$(2)/setup.tcl flow/stages/views.tcl $(call SDC_FUNC,$(2)),VIEW_STAGE=final $(PNR_VERSION),final,$(BUILD)/$(2)_$(1)/$(2).lef)
+$(call hash_rule,$(2)_$(1),views,$(FLOW_COMMON) flow/$(2)/setup.tcl $(VIEW_INPUTS) $(call SDC_FUNC,$(2)),VIEW_STAGE=final $(PNR_VERSION) $(STA_VERSION),final,$(BUILD)/$(2)_$(1)/$(2).lef)
 
 $(BUILD)/$(2)_$(1)/$(2).lef $(foreach corner,$(CORNERS),$(BUILD)/$(2)_$(1)/$(2)_$(corner).lib) &: $(BUILD)/$(2)_$(1)/views.hash | $(BUILD)/$(2)_$(1)/final.odb
-	@for corner in $(CORNERS); do \
-	  echo "$(2) $(1) views: $$$$corner, log in $(BUILD)/$(2)_$(1)/logs/views_$$$$corner.log"; \
-	  STAGE=views CORNER=$$$$corner VIEW_STAGE=final $(call ECO_ENV,$(1),$(2)) \
-	  $(PNR_RUN) -threads $(THREADS) flow/stages/views.tcl > $(BUILD)/$(2)_$(1)/logs/views_$$$$corner.log 2>&1 \
-	    || { tail -30 $(BUILD)/$(2)_$(1)/logs/views_$$$$corner.log; exit 1; }; \
-	  $(call PNR_LOG_CHECK,$(BUILD)/$(2)_$(1)/logs/views_$$$$corner.log) || exit 1; \
-	done
+	@$(foreach corner,$(CORNERS),$(call view_corner,$(2),$(corner),$(BUILD)/$(2)_$(1),final,$(call ECO_ENV,$(1),$(2))) && ) true
 	@cp $(BUILD)/$(2)_$(1)/views.hash $(BUILD)/$(2)_$(1)/views.done
 
 $(2)-$(1)-views: $(BUILD)/$(2)_$(1)/$(2).lef

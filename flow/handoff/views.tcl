@@ -26,8 +26,10 @@ set ::clock_tree_built 1
 read_sdc $work/views_$corner.sdc
 
 file mkdir $out/lib $out/lef
-write_timing_model -library_name ${level}_$corner $out/lib/${level}_$corner.lib.part
-file rename -force $out/lib/${level}_$corner.lib.part $out/lib/${level}_$corner.lib
+# The outputs' tables are set to the sign-off timer's figures afterwards
+# (flow/views/output_timing.tcl), from this model.
+write_timing_model -library_name ${level}_$corner $work/${level}_$corner.model.part
+file rename -force $work/${level}_$corner.model.part $work/${level}_$corner.model.lib
 
 # The chip routes no signal across the block, so every layer that the
 # block uses is closed over all of it.

@@ -50,8 +50,10 @@ if {[file exists $out/$stage.spef]} {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib.part
-file rename -force $out/${level}_$corner.lib.part $out/${level}_$corner.lib
+# The outputs' tables are set to the sign-off timer's figures afterwards
+# (flow/views/output_timing.tcl), from this model.
+write_timing_model -library_name ${level}_$corner $out/${level}_$corner.model.part
+file rename -force $out/${level}_$corner.model.part $out/${level}_$corner.model.lib
 
 # The top routes only on M7 over a partition, so every partition layer is
 # closed over the whole block.
