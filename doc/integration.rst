@@ -60,9 +60,12 @@ The corners are SS at 0.63 V and 100 C (slow), TT at 0.7 V and 25 C
 (typical), and FF at 0.77 V and 0 C (fast). Each timing model is written in
 a session with only its own corner loaded, from a copy of the functional
 constraints without driving cells, so that the chip's own drivers are not
-counted twice. Every model agrees with the layout that it was written from
-within 0.9 ps at every port and corner of both revisions, pessimism aside
-(Puku-KC Specification, section 9.5).
+counted twice. From release 1.2 the clock-to-output and output transition
+tables of every model are set to the sign-off timer's timing of the routed
+layout at loads from 0 to 184 fF. Every model of release 1.2 agrees with the
+layout that it was written from within 1.0 ps at every port, corner, mode
+and slew and load point of both revisions, and within 1.7 ps in the
+1.3 GHz grade, pessimism aside (Puku-KC Specification, section 9.5).
 
 The slice's timing model holds its clock-to-output delays without the 5%
 derate, and its setup and hold requirements with it. The chip must
@@ -94,8 +97,8 @@ The chip must apply the following constraints in its functional mode, where
 ::
 
     set_case_analysis 0 [get_pins {u_slice/scan_en u_slice/test_mode}]
-    set_max_delay -ignore_clock_latency 631 -to [get_pins u_slice/rst_n]
-    set_max_delay -ignore_clock_latency 775 -to [get_pins u_slice/ring_rst_n]
+    set_max_delay -ignore_clock_latency 618 -to [get_pins u_slice/rst_n]
+    set_max_delay -ignore_clock_latency 771 -to [get_pins u_slice/ring_rst_n]
     set_false_path -hold -to [get_pins {u_slice/rst_n u_slice/ring_rst_n}]
 
 With the case analysis, no path between ``clk`` and ``ring_clk`` remains at
@@ -107,13 +110,20 @@ as a synchronous input whose setup requirement counts the slice's clock
 latency to the synchroniser as credit, and the timer subtracts that
 requirement from a bound that ends at the model's pin. Each bound is
 833.3 ps less the difference that the model check reports for the pin
-under the slice's own bound, rounded down: 202.1 ps for ``rst_n`` and
-58.1 ps for ``ring_rst_n`` at the slow corner of both revisions, where it
-is largest. The chip's reset paths then keep 430 ps to ``rst_n`` and 402 ps
-to ``ring_rst_n`` at the slow corner, as in the layout. Without a bound,
-the model would accept ``rst_n`` up to 177 ps later than the slice allows.
-With the bounds lifted on both sides, the model is 5.0 ps (``rst_n``) and
-4.2 ps (``ring_rst_n``) pessimistic against the layout.
+under the slice's own bound at the low point, rounded down: 214.7 ps for
+``rst_n`` and 62.3 ps for ``ring_rst_n`` at the slow corner of release 1.2,
+the larger of the two revisions, where it is largest. Release 1.1 took
+202.1 ps and 58.1 ps, and bounds of 631 and 775 ps. The chip's reset paths
+then keep 396 ps to ``rst_n`` and 392 ps to ``ring_rst_n`` at the slow
+corner, as in the layout. In release 1.1, without a bound, the model would
+have accepted ``rst_n`` up to 177 ps later than the slice allows; that
+figure was not measured again for release 1.2. With the bounds lifted on
+both sides, the model is 5.1 ps (``rst_n``) and 6.1 ps (``ring_rst_n``)
+pessimistic against the layout. The difference grows with the slew at the
+pins, to 242.9 ps and 87.7 ps at the high point; the bounds hold for a
+reset that arrives with an ideal slew. In the 1.3 GHz grade the same
+derivation gives 769.2 ps less 247.4 ps and 64.5 ps, bounds of 521 ps
+(``rst_n``) and 704 ps (``ring_rst_n``).
 
 The kit has one set of extraction rules, so the three SPEF files of a level
 hold the same parasitics. For flat timing the three netlists are read and

@@ -996,22 +996,75 @@ g1300     kc_slice   ``scan_out[23]``    +5.3    high    all three
 At the low point no figure is more than 0.9 ps optimistic in the release
 and 1.5 ps in the grade. The error of the maximum clock to output grows
 with the load, to 3.5 ps at the middle point and 7.3 ps at the high point
-in the release, and to 2.5 ps and 5.3 ps in the grade. The model applies
-the load at its pin, whereas in the layout the load stands at the end of
-the port's wire, behind the wire's resistance (96 ohm from the driver to
-``sweeping`` in the key bank). The model therefore misses the wire's delay
-into the load, which makes it faster than the layout on the late path and
-slower on the early path. The two modes give the same difference within
-0.02 ps at every port that both of them time, because the models are
-written with scan enable and test mode free and cover the paths of both
-modes.
+in the release, and to 2.5 ps and 5.3 ps in the grade. The two modes give
+the same difference within 0.02 ps at every port that both of them time,
+because the models are written with scan enable and test mode free and
+cover the paths of both modes.
+
+The error comes from the timer that writes the models. The router writes
+each view from its own timing of the routed level, and its timer computes
+an output buffer's delay into the resistance in front of the load, the via
+stack from the buffer up to the pin, otherwise than the sign-off timer,
+although both use the same delay calculation. The buffer of ``sweeping``
+in the key bank stands 98.7 ohm and 0.15 fF of wire from its pin; at
+184 fF and SS it takes 227.7 ps in the router's timer and 235.0 ps in the
+sign-off timer, and the path to the pin 528.0 ps against 535.1 ps. The
+model check times the layout as sign-off does, so the views are early by a
+figure that grows with the load, on the latest path and the earliest path
+alike; only the latest path's error is optimistic.
+
+From release 1.2 each view's clock-to-output tables are therefore set to
+the sign-off timer's figures (``flow/views/output_timing.tcl`` and
+``flow/views/output_tables.py``). After the router writes a view, the
+sign-off timer times the level's routed netlist and SPEF with the same
+constraints, without derates and with no slew at the clock ports, at load
+0 and at every load that an output table indexes past its first column,
+on the latest and the earliest path of every output. At each of those
+loads the difference between the layout's arrival and slew and the first
+row of the table (clock slew 0) is taken. Each column of a delay or
+transition table is moved by that difference, read between the loads at
+the column's load less the pin's own capacitance, so the tables keep their
+indexes and their rise with the clock slew. The setup and hold tables of
+the inputs stay as the router wrote them. A view written without extracted
+wires (``VIEW_STAGE=place``) keeps the router's tables.
+
+The worst differences of the release 1.2 models, set in this way, are given
+in the following table, measured by ``make model-check`` and
+``make GRADE=g1300 model-check`` on the development build of commit 1b29473,
+whose final layouts are those of release 1.2. Every figure of every model
+stays within the 2 ps tolerance at every corner, mode and point, and the
+check passes for both revisions and the grade.
+
+========  =========  =====  =====  ==============  ==============
+Revision  Model      Setup  Hold   Clock to        Clock to
+                     (ps)   (ps)   output, max     output, min
+                                   (ps)            (ps)
+========  =========  =====  =====  ==============  ==============
+base      kc_bank    +0.2   +0.3   +0.5            +0.8
+base      kc_lookup  +0.2   +0.3   +0.2            +0.0
+base      kc_slice   +1.0   +0.3   +0.5            +0.9
+eco       kc_bank    +0.2   +0.3   +0.5            +0.8
+eco       kc_slice   +1.0   +0.3   +0.5            +0.9
+g1300     kc_bank    +0.2   +0.4   +0.6            +0.7
+g1300     kc_lookup  +0.2   +0.3   +0.3            +0.1
+g1300     kc_slice   +1.7   +0.3   +0.3            +1.6
+========  =========  =====  =====  ==============  ==============
+
+The largest figures are the setup requirement of ``scan_in[20]`` in the
+slice model of both revisions (+1.0 ps, typical and fast corners) and of
+``scan_in[17]`` in the grade's (+1.7 ps, low point, slow corner), both of
+them input arcs that the router's tables hold as it wrote them.
 
 The slice's reset pins are compared with the slice's own bound lifted on
 both sides. Under that bound the model's setup slack at the slow corner
-exceeds the layout's by 202.1 ps (``rst_n``) and 58.1 ps (``ring_rst_n``)
-at the low point, 222.9 ps and 77.2 ps at the middle point, and 232.1 ps
-and 85.8 ps at the high point. The grade's figures are 224.9 ps and 66.9 ps
-at the low point and 254.3 ps and 95.2 ps at the high point. The reset
+exceeded the layout's in release 1.1 by 202.1 ps (``rst_n``) and 58.1 ps
+(``ring_rst_n``) at the low point, 222.9 ps and 77.2 ps at the middle
+point, and 232.1 ps and 85.8 ps at the high point; the grade's figures
+were 224.9 ps and 66.9 ps at the low point and 254.3 ps and 95.2 ps at the
+high point. In release 1.2 they are 214.7 ps and 62.3 ps at the low point,
+234.1 ps and 79.1 ps at the middle point and 242.9 ps and 87.7 ps at the
+high point (the larger of the two revisions), and 247.4 ps and 64.5 ps at
+the low point and 274.4 ps and 92.7 ps at the high point in the grade. The reset
 bounds of the Puku-KC Integration Notes, section 2, are derived from the
 figures at an ideal slew, which is the low point.
 
