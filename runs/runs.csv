@@ -285,3 +285,8 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,instances,dens
 2026-12-27,all_levels,signoff_run_4_layouts_stopped_at_own_checks,,,,,,,,,2026-12-27-hold-recovery.rst
 2026-12-27,all_levels,signoff_run_6_layouts_7fdadc5_record_failed,,,,,0,,,,2026-12-27-hold-recovery.rst
 2026-12-27,all_levels,signoff_each_config_again_pass_4d82560_e776b8c,,,,,0,,,,2026-12-27-hold-recovery.rst
+2026-12-27,kc_slice,final_views_1b29473,59.2,0.0,5.1,0,0,1294.0,11088,0.116,2026-12-27-views-tops.rst
+2026-12-27,kc_slice_g1300,final_views_1b29473,48.8,0.0,5.1,0,0,1274.5,11017,0.114,2026-12-27-views-tops.rst
+2026-12-27,all_levels,model_check_both_revisions_and_grade_pass_1b29473,,,,,,,,,2026-12-27-views-tops.rst
+2026-12-27,kc_slice,signoff_1b29473_record_only_failed,69.7,,5.3,,0,1212.3,,,2026-12-27-views-tops.rst
+2026-12-27,kc_slice_g1300,signoff_1b29473_pass,49.9,,4.6,,0,1192.8,,,2026-12-27-views-tops.rst

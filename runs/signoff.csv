@@ -69,63 +69,63 @@ kc_lookup-g1300,setup_slack_ns,0.058157,"development build, make signoff of 7fda
 kc_lookup-g1300,synth_cells,5218,"development build, make signoff of 7fdadc5"
 kc_lookup-g1300,timed_endpoints,10074,"development build, make signoff of 7fdadc5"
 kc_lookup-g1300,wire_length_um,48291.7,"development build, make signoff of 7fdadc5"
-kc_slice,bench_latency_cycles,12,"development build, make signoff of 7fdadc5"
-kc_slice,bench_lookups_per_kcycle,1000,"development build, make signoff of 7fdadc5"
-kc_slice,cell_area_um2,1196.27,"development build, make signoff of 7fdadc5"
-kc_slice,core_area_um2,28458.3,"development build, make signoff of 7fdadc5"
-kc_slice,die_area_um2,28458.3,"development build, make signoff of 7fdadc5"
-kc_slice,excepted_endpoints,592,"development build, make signoff of 7fdadc5"
-kc_slice,exceptions,14,"development build, make signoff of 7fdadc5"
-kc_slice,hold_slack_ns,0.003503,"development build, make signoff of 7fdadc5"
-kc_slice,max_delays_ns,0.8333,"development build, make signoff of 7fdadc5"
-kc_slice,period_ns,0.8333,"development build, make signoff of 7fdadc5"
-kc_slice,power_mw,83.7624,"development build, make signoff of 7fdadc5"
-kc_slice,setup_slack_ns,0.084372,"development build, make signoff of 7fdadc5"
-kc_slice,synth_cells,4768,"development build, make signoff of 7fdadc5"
-kc_slice,timed_endpoints,8878,"development build, make signoff of 7fdadc5"
-kc_slice,wire_length_um,114802,"development build, make signoff of 7fdadc5"
-kc_slice-eco12,bench_latency_cycles,12,"development build, make signoff of 7fdadc5"
-kc_slice-eco12,bench_lookups_per_kcycle,1000,"development build, make signoff of 7fdadc5"
-kc_slice-eco12,cell_area_um2,1201.92,"development build, make signoff of 7fdadc5"
-kc_slice-eco12,core_area_um2,28458.3,"development build, make signoff of 7fdadc5"
-kc_slice-eco12,die_area_um2,28458.3,"development build, make signoff of 7fdadc5"
-kc_slice-eco12,excepted_endpoints,602,"development build, make signoff of 7fdadc5"
-kc_slice-eco12,exceptions,14,"development build, make signoff of 7fdadc5"
-kc_slice-eco12,hold_slack_ns,0.003503,"development build, make signoff of 7fdadc5"
-kc_slice-eco12,max_delays_ns,0.8333,"development build, make signoff of 7fdadc5"
-kc_slice-eco12,period_ns,0.8333,"development build, make signoff of 7fdadc5"
-kc_slice-eco12,power_mw,83.7632,"development build, make signoff of 7fdadc5"
-kc_slice-eco12,setup_slack_ns,0.08428,"development build, make signoff of 7fdadc5"
-kc_slice-eco12,synth_cells,4815,"development build, make signoff of 7fdadc5"
-kc_slice-eco12,timed_endpoints,8903,"development build, make signoff of 7fdadc5"
-kc_slice-eco12,wire_length_um,115911,"development build, make signoff of 7fdadc5"
-kc_slice-eco2,bench_latency_cycles,12,"development build, make signoff of 7fdadc5"
-kc_slice-eco2,bench_lookups_per_kcycle,1000,"development build, make signoff of 7fdadc5"
-kc_slice-eco2,cell_area_um2,1201.92,"development build, make signoff of 7fdadc5"
-kc_slice-eco2,core_area_um2,28458.3,"development build, make signoff of 7fdadc5"
-kc_slice-eco2,die_area_um2,28458.3,"development build, make signoff of 7fdadc5"
-kc_slice-eco2,excepted_endpoints,602,"development build, make signoff of 7fdadc5"
-kc_slice-eco2,exceptions,14,"development build, make signoff of 7fdadc5"
-kc_slice-eco2,hold_slack_ns,0.003503,"development build, make signoff of 7fdadc5"
-kc_slice-eco2,max_delays_ns,0.8333,"development build, make signoff of 7fdadc5"
-kc_slice-eco2,period_ns,0.8333,"development build, make signoff of 7fdadc5"
-kc_slice-eco2,power_mw,83.7744,"development build, make signoff of 7fdadc5"
-kc_slice-eco2,setup_slack_ns,0.08428,"development build, make signoff of 7fdadc5"
-kc_slice-eco2,synth_cells,4815,"development build, make signoff of 7fdadc5"
-kc_slice-eco2,timed_endpoints,8895,"development build, make signoff of 7fdadc5"
-kc_slice-eco2,wire_length_um,115911,"development build, make signoff of 7fdadc5"
-kc_slice-g1300,bench_latency_cycles,12,"development build, make signoff of 7fdadc5"
-kc_slice-g1300,bench_lookups_per_kcycle,1000,"development build, make signoff of 7fdadc5"
-kc_slice-g1300,cell_area_um2,1184.9,"development build, make signoff of 7fdadc5"
-kc_slice-g1300,core_area_um2,28458.3,"development build, make signoff of 7fdadc5"
-kc_slice-g1300,die_area_um2,28458.3,"development build, make signoff of 7fdadc5"
-kc_slice-g1300,excepted_endpoints,592,"development build, make signoff of 7fdadc5"
-kc_slice-g1300,exceptions,14,"development build, make signoff of 7fdadc5"
-kc_slice-g1300,hold_slack_ns,0.005017,"development build, make signoff of 7fdadc5"
-kc_slice-g1300,max_delays_ns,0.7692,"development build, make signoff of 7fdadc5"
-kc_slice-g1300,period_ns,0.7692,"development build, make signoff of 7fdadc5"
-kc_slice-g1300,power_mw,84.932,"development build, make signoff of 7fdadc5"
-kc_slice-g1300,setup_slack_ns,0.060672,"development build, make signoff of 7fdadc5"
-kc_slice-g1300,synth_cells,4774,"development build, make signoff of 7fdadc5"
-kc_slice-g1300,timed_endpoints,8878,"development build, make signoff of 7fdadc5"
-kc_slice-g1300,wire_length_um,116702,"development build, make signoff of 7fdadc5"
+kc_slice,bench_latency_cycles,12,"development build, signoff of 1b29473"
+kc_slice,bench_lookups_per_kcycle,1000,"development build, signoff of 1b29473"
+kc_slice,cell_area_um2,1212.33,"development build, signoff of 1b29473"
+kc_slice,core_area_um2,28458.3,"development build, signoff of 1b29473"
+kc_slice,die_area_um2,28458.3,"development build, signoff of 1b29473"
+kc_slice,excepted_endpoints,592,"development build, signoff of 1b29473"
+kc_slice,exceptions,14,"development build, signoff of 1b29473"
+kc_slice,hold_slack_ns,0.005262,"development build, signoff of 1b29473"
+kc_slice,max_delays_ns,0.8333,"development build, signoff of 1b29473"
+kc_slice,period_ns,0.8333,"development build, signoff of 1b29473"
+kc_slice,power_mw,83.8237,"development build, signoff of 1b29473"
+kc_slice,setup_slack_ns,0.069692,"development build, signoff of 1b29473"
+kc_slice,synth_cells,4768,"development build, signoff of 1b29473"
+kc_slice,timed_endpoints,8878,"development build, signoff of 1b29473"
+kc_slice,wire_length_um,120263,"development build, signoff of 1b29473"
+kc_slice-eco12,bench_latency_cycles,12,"development build, signoff of 1b29473"
+kc_slice-eco12,bench_lookups_per_kcycle,1000,"development build, signoff of 1b29473"
+kc_slice-eco12,cell_area_um2,1217.97,"development build, signoff of 1b29473"
+kc_slice-eco12,core_area_um2,28458.3,"development build, signoff of 1b29473"
+kc_slice-eco12,die_area_um2,28458.3,"development build, signoff of 1b29473"
+kc_slice-eco12,excepted_endpoints,602,"development build, signoff of 1b29473"
+kc_slice-eco12,exceptions,14,"development build, signoff of 1b29473"
+kc_slice-eco12,hold_slack_ns,0.005327,"development build, signoff of 1b29473"
+kc_slice-eco12,max_delays_ns,0.8333,"development build, signoff of 1b29473"
+kc_slice-eco12,period_ns,0.8333,"development build, signoff of 1b29473"
+kc_slice-eco12,power_mw,83.8236,"development build, signoff of 1b29473"
+kc_slice-eco12,setup_slack_ns,0.069558,"development build, signoff of 1b29473"
+kc_slice-eco12,synth_cells,4815,"development build, signoff of 1b29473"
+kc_slice-eco12,timed_endpoints,8903,"development build, signoff of 1b29473"
+kc_slice-eco12,wire_length_um,121384,"development build, signoff of 1b29473"
+kc_slice-eco2,bench_latency_cycles,12,"development build, signoff of 1b29473"
+kc_slice-eco2,bench_lookups_per_kcycle,1000,"development build, signoff of 1b29473"
+kc_slice-eco2,cell_area_um2,1217.97,"development build, signoff of 1b29473"
+kc_slice-eco2,core_area_um2,28458.3,"development build, signoff of 1b29473"
+kc_slice-eco2,die_area_um2,28458.3,"development build, signoff of 1b29473"
+kc_slice-eco2,excepted_endpoints,602,"development build, signoff of 1b29473"
+kc_slice-eco2,exceptions,14,"development build, signoff of 1b29473"
+kc_slice-eco2,hold_slack_ns,0.005327,"development build, signoff of 1b29473"
+kc_slice-eco2,max_delays_ns,0.8333,"development build, signoff of 1b29473"
+kc_slice-eco2,period_ns,0.8333,"development build, signoff of 1b29473"
+kc_slice-eco2,power_mw,83.8355,"development build, signoff of 1b29473"
+kc_slice-eco2,setup_slack_ns,0.069558,"development build, signoff of 1b29473"
+kc_slice-eco2,synth_cells,4815,"development build, signoff of 1b29473"
+kc_slice-eco2,timed_endpoints,8895,"development build, signoff of 1b29473"
+kc_slice-eco2,wire_length_um,121384,"development build, signoff of 1b29473"
+kc_slice-g1300,bench_latency_cycles,12,"development build, signoff of 1b29473"
+kc_slice-g1300,bench_lookups_per_kcycle,1000,"development build, signoff of 1b29473"
+kc_slice-g1300,cell_area_um2,1192.83,"development build, signoff of 1b29473"
+kc_slice-g1300,core_area_um2,28458.3,"development build, signoff of 1b29473"
+kc_slice-g1300,die_area_um2,28458.3,"development build, signoff of 1b29473"
+kc_slice-g1300,excepted_endpoints,592,"development build, signoff of 1b29473"
+kc_slice-g1300,exceptions,14,"development build, signoff of 1b29473"
+kc_slice-g1300,hold_slack_ns,0.004621,"development build, signoff of 1b29473"
+kc_slice-g1300,max_delays_ns,0.7692,"development build, signoff of 1b29473"
+kc_slice-g1300,period_ns,0.7692,"development build, signoff of 1b29473"
+kc_slice-g1300,power_mw,84.9165,"development build, signoff of 1b29473"
+kc_slice-g1300,setup_slack_ns,0.049923,"development build, signoff of 1b29473"
+kc_slice-g1300,synth_cells,4774,"development build, signoff of 1b29473"
+kc_slice-g1300,timed_endpoints,8878,"development build, signoff of 1b29473"
+kc_slice-g1300,wire_length_um,116964,"development build, signoff of 1b29473"
