@@ -16,10 +16,11 @@ implementation in the Puku-KC Specification.
 The slice routes signals on M1 to M7 and uses M8 and M9 for its power grid
 alone. The chip routes no signal across the slice.
 
-The figures in these notes were measured on release 1.0.1, in the sign-off
-run of its run record Release 1.0.1 sign-off. Its views were written by
-``make handoff``, compared with their layouts by ``make model-check`` and
-timed flat by ``make flat-timing``.
+The figures in these notes are those of the final layouts of release 1.2.
+They were measured on the development build of commit 1b29473, by the
+sign-off run of each level and configuration, and by ``make handoff``,
+``make model-check`` and ``make flat-timing``. A figure that was not
+measured again names the release that it comes from.
 
 =================
 2. Hand-off Views
@@ -71,8 +72,9 @@ The slice's timing model holds its clock-to-output delays without the 5%
 derate, and its setup and hold requirements with it. The chip must
 therefore derate the model's cell delays as the slice's own constraints do,
 by 0.95 early and 1.05 late, and must not derate its checks. Without the
-derate, ``lkp_ready`` leaves the slow model 19.8 ps earlier at the latest
-and 18.4 ps later at the earliest than in the layout.
+derate, ``lkp_ready`` leaves the slow model 20.6 ps earlier at the latest
+and 19.1 ps later at the earliest than in the layout, at the 10 fF load of
+the slice's constraints.
 
 The models carry no path exception. Every path between a port and a
 register is a setup, hold or clock-to-output arc against ``clk`` or
@@ -136,7 +138,7 @@ crosses a partition edge, and a driver in a partition sees no wire at all.
 such net as one network that holds the wire of each level on it, joined at
 the partition pin (``scripts/join_spef.py``), and read it last. Coupling
 capacitance is grounded at full value, as the timer does for every other
-net. All 1,479 nets of the base revision are joined, and their capacitance
+net. All 1,435 nets of the base revision are joined, and their capacitance
 matches the sum of the levels' files within 0.1%.
 
 The SDC files are the slice's constraints as the timer holds them in each
@@ -224,19 +226,22 @@ information.
 ==================================  ===============  ========  =========  ========
 Registers                           Limit            Slow      Typical    Fast
 ==================================  ===============  ========  =========  ========
-slice registers, mean insertion                      246.5 ps  178.1 ps   140.7 ps
+slice registers, mean insertion                      268.1 ps  190.5 ps   147.7 ps
 delay of clk
-lookup port registers, largest      5% of the        11.2 ps   6.5 ps     4.4 ps
+lookup port registers, largest      5% of the        3.0 ps    3.5 ps     3.4 ps
 offset from that mean               period, 41.7 ps
-slice registers, mean insertion                      95.9 ps   67.8 ps    52.8 ps
+every register on a clk port        5% of the        3.2 ps    6.3 ps     8.5 ps
+path, largest offset from that      period, 41.7 ps
+mean
+slice registers, mean insertion                      101.7 ps  72.5 ps    56.7 ps
 delay of ring_clk
 ==================================  ===============  ========  =========  ========
 
 The timing models carry the same trees as clock tree paths from the clock
 ports. With the flat timing of all levels, the base revision meets setup
 and hold in both modes at the slow and the fast corner, port paths
-included. The least margins are 42.0 ps of setup at the slow corner and
-12.0 ps of hold at the fast corner, both inside the lookup/replay
+included. The least margins are 60.8 ps of setup at the slow corner and
+5.1 ps of hold at the fast corner, both inside the lookup/replay
 partition.
 
 =========
@@ -309,16 +314,18 @@ states at the workload and the specified figure on top of it.
 ==================================  ===============  ===============
 Part                                Specified basis  Partition basis
 ==================================  ===============  ===============
-slice in all                        83.8 mW          216.3 mW
-four key banks                      74.4 mW          206.9 mW
-lookup/replay partition             4.6 mW           4.6 mW
+slice in all                        83.5 mW          215.9 mW
+four key banks                      74.2 mW          206.7 mW
+lookup/replay partition             4.4 mW           4.4 mW
 top cells and clock tree            4.8 mW           4.8 mW
 ==================================  ===============  ===============
 
 A bank draws 2.6 mW in its cells on both bases, 16.0 mW in its six macros on
 the specified basis, and 33.1 mW more on the partition basis. The slice's
 own sign-off counts each bank at 18.6 mW and the lookup/replay partition at
-4.6 mW, so the slice is signed off on the specified basis. Only the top's
+4.6 mW, so the slice is signed off on the specified basis. Those are the
+figures of the partitions' release 1.1 runs, 0.3 mW more in all than those
+of release 1.2, so the slice's sign-off states 83.8 mW. Only the top's
 cells are simulated at the slice, and without cell delays, so glitch power
 is left out.
 
@@ -331,16 +338,17 @@ Level                           Sign-off basis   Drop       Drop, specified     
                                                             basis
 ==============================  ===============  =========  ====================  =======
 top grid of the slice           specified        1.89%      1.89%                 2.5%
-key bank                        partition        0.37%      at most 0.37%         0.5%
-lookup/replay partition         no macros        0.12%      0.12%                 0.5%
+key bank                        partition        0.26%      at most 0.26%         0.5%
+lookup/replay partition         no macros        0.11%      0.11%                 0.5%
 ==============================  ===============  =========  ====================  =======
 
-A bank's drop on the specified basis is at most the 0.37% of its sign-off,
+A bank's drop on the specified basis is at most the 0.26% of its sign-off,
 because every load current of the specified basis is at most that of the
 partition basis, and the drop at each node of the grid grows with every
-load current. A bank's drop and the top grid's add to at most 2.26%. The
-chip's drop down to the bumps comes on top of this. The ECO revision draws
-the same power and drops the same as the base to the figures given.
+load current. A bank's drop and the top grid's add to at most 2.15%. The
+chip's drop down to the bumps comes on top of this. The ECO revision drops
+the same as the base to the figures given, and draws 0.1 mW more on either
+basis, in the cells that ECO 1 adds to the banks.
 
 ============
 8. Estimates
@@ -364,17 +372,18 @@ also on the power that the macros' views state, and are estimates too.
 9. 1.3 GHz Grade
 ================
 
-The base revision is also built as a 1.3 GHz grade for release 1.1 (Puku-KC
-Specification, section 14), with the same RTL, outline, pins, power grid,
-partitions and macros, so that the chip top can take either grade without
-a change to its floorplan. It holds neither late change. ``make handoff``
+The base revision is also built as a 1.3 GHz grade from release 1.1 on
+(Puku-KC Specification, section 14), with the same RTL, outline, pins,
+power grid, partitions and macros, so that the chip top can take either
+grade without a change to its floorplan. It holds neither late change. ``make handoff``
 writes its views to ``build/g1300/handoff/g1300``, the same files as for
 the base revision, from the grade's own final layouts. Its timing models
 state the grade's arcs and must not be mixed with the release's.
 
 The figures of the grade that differ from sections 4 to 7 are given in the
-following table. They come from the grade's sign-off in the run record
-Release 1.1 sign-off runs, at the slow corner unless a corner is named.
+following table. They come from the grade's sign-off runs and own checks on
+the same development build as the release's (section 1), at the slow corner
+unless a corner is named.
 
 =============================================  ===============  ===============
 Figure                                         Release          1.3 GHz grade
@@ -384,20 +393,21 @@ Figure                                         Release          1.3 GHz grade
 ``lkp_req_*`` and ``lkp_rsp_*``, inside        268.3 ps         244.2 ps
 ``scan_*`` and ``scan_en``, functional,        208.3 ps         192.3 ps
 outside (chains 0 to 25)
-slice registers, mean insertion delay of       246.5 ps         273.9 ps
-``clk``, slow / typical / fast                 178.1 ps         199.4 ps
-                                               140.7 ps         157.2 ps
-lookup port registers, largest offset          11.2 ps of       8.3 ps of
+slice registers, mean insertion delay of       268.1 ps         311.7 ps
+``clk``, slow / typical / fast                 190.5 ps         222.2 ps
+                                               147.7 ps         172.6 ps
+lookup port registers, largest offset          3.0 ps of        6.8 ps of
 from that mean, slow                           41.7 ps          38.4 ps
 ``rst_n`` minimum in ``clk`` cycles            20               21
 ``ring_rst_n`` minimum in ``clk`` cycles       15               16
-flat timing, least setup / hold margin         42.0 / 12.0 ps   30.1 / 13.4 ps
-timing model optimism, worst                   0.9 ps           1.5 ps
-static drop, bank / lookup/replay / top        0.37% / 0.12% /  0.28% / 0.12% /
+flat timing, least setup / hold margin         60.8 / 5.1 ps    34.5 / 5.1 ps
+timing model optimism, worst                   1.0 ps           1.7 ps
+static drop, bank / lookup/replay / top        0.26% / 0.11% /  0.29% / 0.12% /
 grid, partition basis                          1.89%            1.90%
 =============================================  ===============  ===============
 
 The ring, the scan shift, the reset bounds of one ``clk`` period and the
 power assumptions are otherwise those of the release, with the bounds at
 769.2 ps. The grade's top takes a bank at 18.7 mW and the lookup/replay
-partition at 4.9 mW, as their own runs at 1.3 GHz measured them.
+partition at 4.9 mW, as their own runs at 1.3 GHz measured them in release
+1.1. In release 1.2 those runs measure 18.7 mW and 4.8 mW.

@@ -728,15 +728,17 @@ signed off at the sum of both (the partition basis). The top's
 configuration gives each bank 18.6 mW, which is the specified 16 mW of its
 macros and the 2.6 mW of its cells from the bank's own run, and the
 lookup/replay partition its own run's 4.6 mW, so the top is signed off on
-the specified basis. The figures of the sign-off run of release 1.0.1 are
-given in the following table.
+the specified basis. The top's configuration keeps release 1.0.1's
+partition figures, which exceed release 1.2's (2.56 mW of bank cells and
+4.43 mW in the lookup/replay partition) by 0.3 mW in all. The figures of
+the sign-off run of release 1.2 are given in the following table.
 
 ==================  =================  ==========  ===========  ================
 Level               Sign-off basis     Power       Drop         Drop, specified
                                                                 basis
 ==================  =================  ==========  ===========  ================
-kc_bank             partition          51.7 mW     0.37%        at most 0.37%
-kc_lookup           cells only         4.6 mW      0.12%        0.12%
+kc_bank             partition          51.7 mW     0.26%        at most 0.26%
+kc_lookup           cells only         4.4 mW      0.11%        0.11%
 kc_slice top grid   specified          83.8 mW     1.89%        1.89%
 ==================  =================  ==========  ===========  ================
 
@@ -747,9 +749,10 @@ at fixed voltages, in which the drop at every node grows with every load
 current, and no current on the specified basis exceeds its current on the
 partition basis. The lookup/replay partition has no macro, so both bases
 are the same there. The slice draws 83.8 mW on the specified basis and
-216.3 mW with every bank on the partition basis (4 x 51.7 mW, 4.6 mW and
+215.9 mW with every bank on the partition basis (4 x 51.7 mW, 4.4 mW and
 4.8 mW of top cells). The drops of a bank and of the top grid add to at most
-2.26% against the 3% limit, each within its share.
+2.15% against the 3% limit, each within its share. Release 1.0.1 gave
+0.37% in a bank, 0.12% in the lookup/replay partition and 2.26% in all.
 
 The top grid is fed from source points on M9 that stand for the chip's bump
 array. Each point lies under a bump pad about 16 um wide, and the points of
