@@ -290,3 +290,6 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,instances,dens
 2026-12-27,all_levels,model_check_both_revisions_and_grade_pass_1b29473,,,,,,,,,2026-12-27-views-tops.rst
 2026-12-27,kc_slice,signoff_1b29473_record_only_failed,69.7,,5.3,,0,1212.3,,,2026-12-27-views-tops.rst
 2026-12-27,kc_slice_g1300,signoff_1b29473_pass,49.9,,4.6,,0,1192.8,,,2026-12-27-views-tops.rst
+2026-12-27,all_levels,release_1.2_make_signoff_b939721_nine_pass,,,,,0,,,,2026-12-27-release-1.2.rst
+2026-12-27,kc_slice,release_1.2_signoff_b939721,69.7,,5.3,0,0,1212.3,11083,,2026-12-27-release-1.2.rst
+2026-12-27,kc_slice_g1300,release_1.2_signoff_b939721,49.9,,4.6,0,0,1192.8,11012,,2026-12-27-release-1.2.rst
