@@ -27,6 +27,12 @@ Release  Commit    Sign-off run          Run records
                    46d6541               grade, trial and closure; Release
                                          1.1 sign-off runs; DRC windows of
                                          the 1.3 GHz grade
+1.2      b939721   ``make signoff`` and  Release 1.2, one sign-off and
+                   ``make handoff`` of   hand-off of commit b939721; Hold
+                   b939721               buffers of release 1.1; Hold
+                                         recovery, runs to the final layout;
+                                         Timing views and the release 1.2
+                                         tops
 =======  ========  ====================  ==========================================
 
 ==============
@@ -183,3 +189,82 @@ The following stays open at release 1.1:
 * Macro timing rests on typical-only views with a 10% derate, and power and
   drop on the specified macro power and the views' power.
 * ECO 1 awaits the customer's security approval.
+
+================
+5. Release 1.2
+================
+
+Release 1.2 recovers the hold buffers of release 1.1 at their causes, in
+both revisions and in the 1.3 GHz grade, with the RTL, ECO patches,
+testbench, limits, outlines, macros, partition pins and top pins of
+release 1.1 (run records Hold buffers of release 1.1, Hold recovery, runs
+to the final layout, and Timing views and the release 1.2 tops). It
+changes the following:
+
+* Hold budgets at every partition edge (Puku-KC Specification, section
+  9.6). The driving side guarantees 40 ps with ``set_output_delay -min``,
+  and the receiving side counts 15 ps, which leaves 25 ps for the skew
+  between the two levels' clocks. The top's ports, the lookup interface
+  and the scan ports keep 0 ps.
+* The clock tree: the key bank's counter macros are clocked from one level
+  above their leaf, through a clock buffer of their own, and its tag
+  macros from the input of their leaf buffer, ahead of the bank's
+  flip-flops.
+* Hold repair pads only the endpoints that miss, to 0 ps on estimated
+  wires and to 5 ps on extracted wires, where release 1.1 padded every
+  endpoint to 15 ps on estimated wires.
+* The timing views take their clock-to-output tables from the sign-off
+  timer (section 9.5), and the chip's reset bounds are derived again from
+  the new top (Puku-KC Integration Notes, section 2).
+* Checks: the hold census of each level, the bank-to-lookup clock skew of
+  the flat timing, the lookup interface pins in the middle 48 um of the
+  top's west edge, and the model check at three slew and load points in
+  both modes.
+
+The scan chains and their order are those of release 1.1, since after the
+other changes only 5 chain-link buffers were left in a bank, 39 in the
+lookup/replay partition and 23 at the top. The base revision holds 859
+hold buffers against 6,214 in release 1.1, four banks counted, and the
+grade 1,235 against 5,633. The planned size becomes 43,485 placed
+instances (Puku-KC Specification, section 10).
+
+One ``make THREADS=10 signoff`` and one ``make THREADS=10 handoff`` from a
+clean checkout of commit b939721, with an empty build folder and the
+locked limits beside the checkout, gave SIGNOFF PASS at ``kc_bank`` (29
+checks), ``kc_lookup`` (28), ``kc_slice`` (30), ``kc_bank-eco1`` (30),
+``kc_slice-eco12`` (31), ``kc_slice-eco2`` (31), ``kc_bank-g1300`` (29),
+``kc_lookup-g1300`` (28) and ``kc_slice-g1300`` (30) in the one run, and
+the project's own checks of the release and of the grade and the hand-off's
+model checks passed (run record Release 1.2, one sign-off and hand-off of
+commit b939721). The worst setup slacks are +87.6, +68.9 and +69.7 ps in
+the bank, the lookup/replay partition and the top, and +60.8 ps in the
+flat timing (release 1.1: +56.2, +49.7, +66.5 and +42.0 ps); the grade's
+are +35.5, +58.2, +49.9 and +34.5 ps (release 1.1: +30.1, +35.6, +32.0 and
++30.1 ps). Hold keeps at least +2.7 ps at every level and +5.1 ps in the
+flat timing. The worst optimism of a timing model is 1.0 ps in both
+revisions and 1.7 ps in the grade, against 2 ps, at three slew and load
+points in both modes.
+
+The DRC windows of the new GDS were drawn in part. Every window of the
+lookup/replay partition was drawn, and 44 of the 45 windows of the key
+bank, at 1.2 GHz and in the ECO 1 bank; the grade's bank had all 45 drawn. The slice tops
+were checked on the windows of their sign-off runs only (57 of 250 in the
+base top, 54 of 259 in the grade's).
+
+The following stays open at release 1.2:
+
+* The tops draw 0.02 mW more at the workload than in release 1.1 (83.82
+  against 83.80 mW, and 84.92 against 84.90 mW in the grade), in their own
+  cells; both misses are listed in ``signoff/pending``.
+* The further DRC seeds of the slice tops were not run, and window (6,2)
+  of the key bank was placed in no run.
+* ECO 2 alone on the base top, which is part of neither revision's
+  hand-off, was checked by DRC only on the windows of its sign-off run.
+* Macro timing rests on typical-only views with a 10% derate, and power and
+  drop on the specified macro power and the views' power.
+* ECO 1 awaits the customer's security approval.
+
+Release 1.1 is built again from its own commit, whose records and
+``runs/signoff.csv`` are its own: ``git checkout 46d6541``, then
+``make THREADS=10 signoff`` and ``make THREADS=10 handoff`` in an empty
+build folder, with the locked limits beside the checkout.
