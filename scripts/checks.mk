@@ -4,7 +4,6 @@
 
 include tools/sim.mk
 
-STA           ?= sta
 TCLSH         ?= tclsh
 CHECK_DIR     := $(BUILD)/checks
 CHECK_LIMIT   := timeout 1800

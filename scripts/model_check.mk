@@ -17,7 +17,6 @@ ifneq ($(GRADE),)
 MODEL_LEVELS = $(GRADE)/kc_slice $(GRADE)/kc_lookup $(GRADE)/kc_bank
 endif
 MODEL_PAIRS  = $(foreach model,$(MODEL_LEVELS),$(foreach corner,$(CORNERS),$(foreach mode,$(MODEL_MODES),model-pair/$(model)/$(corner)/$(mode))))
-model_libs   = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
 pair_word    = $(word $(1),$(subst /, ,$*))
 
 .PHONY: model-check $(MODEL_PAIRS)
@@ -52,7 +51,7 @@ $(MODEL_PAIRS): model-pair/%:
 	for side in layout model; do \
 	  log=$(MODEL_DIR)/$(call pair_word,1)/$(call pair_word,2).$(call pair_word,3).$(call pair_word,4).$$side.log; \
 	  MODEL_SIDE=$$side MODEL_REVISION=$(call pair_word,1) MODEL_LEVEL=$(call pair_word,2) \
-	    MODEL_CORNER=$(call pair_word,3) MODEL_MODE=$(call pair_word,4) MODEL_LIBS="$(call model_libs,$(call pair_word,3))" \
+	    MODEL_CORNER=$(call pair_word,3) MODEL_MODE=$(call pair_word,4) MODEL_LIBS="$(call corner_kit,$(call pair_word,3))" \
 	    $(MODEL_RUN) > $$log 2>&1 || status=1; \
 	  grep '^\(PASS\|FAIL\|OPEN\)  \|^Error\|^model_check' $$log; \
 	  $(call verdict_seen,$$log,model_check $$side $(call pair_word,2)/$(call pair_word,1)/$(call pair_word,3)/$(call pair_word,4)); \
