@@ -120,5 +120,10 @@ the clock tree draws 1.108 against 1.121 mW and the hold buffers 0.158
 against 0.193 mW. That miss of 0.02 mW stays in ``signoff/pending``
 (``kc_slice_g1300_workload_power``).
 
+``make flat-timing`` and ``make GRADE=g1300 flat-timing`` on the new tops
+passed in both modes: +60.8 ps of setup at SS and +5.1 ps of hold at FF in
+the release, +34.5 ps and +5.1 ps in the grade, with their bad cases
+failing.
+
 The figures of the four tops were then written into ``runs/signoff.csv``,
 so that one ``make signoff`` of the release commit finds them.

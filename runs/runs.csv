@@ -293,3 +293,10 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,instances,dens
 2026-12-27,all_levels,release_1.2_make_signoff_b939721_nine_pass,,,,,0,,,,2026-12-27-release-1.2.rst
 2026-12-27,kc_slice,release_1.2_signoff_b939721,69.7,,5.3,0,0,1212.3,11083,,2026-12-27-release-1.2.rst
 2026-12-27,kc_slice_g1300,release_1.2_signoff_b939721,49.9,,4.6,0,0,1192.8,11012,,2026-12-27-release-1.2.rst
+2026-12-27,kc_bank,drc_windows_seeds_0-9_11-14_44_of_45,,,,,0,,,,2026-12-27-release-1.2.rst
+2026-12-27,kc_bank_eco1,drc_windows_seeds_0-3_8_9_11_44_of_45,,,,,0,,,,2026-12-27-release-1.2.rst
+2026-12-27,kc_lookup,drc_windows_seed_0_30_of_30,,,,,0,,,,2026-12-27-release-1.2.rst
+2026-12-27,kc_bank_g1300,drc_windows_seeds_0-7_10_11_45_of_45,,,,,0,,,,2026-12-27-release-1.2.rst
+2026-12-27,kc_lookup_g1300,drc_windows_seed_0_30_of_30,,,,,0,,,,2026-12-27-release-1.2.rst
+2026-12-27,all_levels,flat_timing_development_build_1b29473_pass,60.8,,5.1,,,,,,2026-12-27-views-tops.rst
+2026-12-27,all_levels_g1300,flat_timing_development_build_1b29473_pass,34.5,,5.1,,,,,,2026-12-27-views-tops.rst
