@@ -163,8 +163,10 @@ Edge    Layer  Ports                                                Position
 west    M4     ``lkp_req_*``, ``lkp_rsp_*``, ``lkp_ready``          149 pins, y = 50.55 to 64.76 um
 south   M5     ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``,    38 pins, x = 56.87 to 102.18 um,
                ``ring_in_*``, ``ring_out_*``                        ``clk`` at 74.92 um
-north   M5     ``scan_en``, ``test_mode``, ``scan_in``,             56 pins in four groups, x = 2.05 to
-               ``scan_out``                                         218.24 um
+north   M5     ``scan_en``, ``test_mode``, ``scan_in``,             56 pins in six groups, x = 2.05 to 2.44,
+               ``scan_out``                                         32.10 to 34.12, 101.89 (``test_mode``),
+                                                                    118.12 to 118.50, 123.59 to 124.84 and
+                                                                    216.13 to 218.24 um
 ======  =====  ===================================================  ==========================================
 
 Every signal pin is a 0.024 x 0.084 um shape at the outline, on the track
