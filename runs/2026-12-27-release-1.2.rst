@@ -122,5 +122,10 @@ windows. Either no sample draws it, or ``scripts/drc_windows.py``, which
 places each cut by the spread of its small shapes, puts that cut in a
 neighbouring window. Which of the two holds was not found. The tops need
 about 32 further seeds each at about a quarter of an hour on four cores;
-they were not run in this session, and the DRC of the release 1.2 tops
+they were not run with this record, and the DRC of the release 1.2 tops
 rests on the windows of their sign-off runs.
+
+The further seeds were run afterwards in this run's build folder (run
+record DRC windows of release 1.2). Window (6,2) had not been drawn by any
+of the seeds above, and seed 18 draws it; the base top has every window
+drawn.
