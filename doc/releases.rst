@@ -245,19 +245,21 @@ flat timing. The worst optimism of a timing model is 1.0 ps in both
 revisions and 1.7 ps in the grade, against 2 ps, at three slew and load
 points in both modes.
 
-The DRC windows of the new GDS were drawn in part. Every window of the
-lookup/replay partition was drawn, and 44 of the 45 windows of the key
-bank, at 1.2 GHz and in the ECO 1 bank; the grade's bank had all 45 drawn. The slice tops
-were checked on the windows of their sign-off runs only (57 of 250 in the
-base top, 54 of 259 in the grade's).
+The DRC windows of the new GDS were drawn in part at the release run, and
+further seeds were run afterwards on the release build's GDS files (run
+record DRC windows of release 1.2). Every window of each partition's GDS
+(the key bank at 1.2 GHz, in ECO 1 and in the grade, and the lookup/replay
+partition at both grades) and of the base top (250 of 250) is drawn, with
+no marker that sign-off judges. The ECO revision's top has 185 of 253 windows
+drawn, and the grade's top 54 of 259, from its sign-off run.
 
 The following stays open at release 1.2:
 
 * The tops draw 0.02 mW more at the workload than in release 1.1 (83.82
   against 83.80 mW, and 84.92 against 84.90 mW in the grade), in their own
   cells; both misses are listed in ``signoff/pending``.
-* The further DRC seeds of the slice tops were not run, and window (6,2)
-  of the key bank was placed in no run.
+* The further DRC seeds of the ECO revision's top and of the grade's top
+  were not all run (185 of 253 and 54 of 259 windows drawn).
 * ECO 2 alone on the base top, which is part of neither revision's
   hand-off, was checked by DRC only on the windows of its sign-off run.
 * Macro timing rests on typical-only views with a 10% derate, and power and
