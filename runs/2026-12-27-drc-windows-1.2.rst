@@ -24,7 +24,9 @@ both revisions: every window of a partition, and each window of the slice
 that holds a signal wire of the top or a partition edge (250 on the base
 top, 253 on the ECO revision's and 259 on the grade's). The windows drawn,
 by ``make drc-windows-CONFIG`` for each configuration in the release build,
-are given in the following table and in ``runs/release-1.2-drc-windows.txt``.
+are given in the following table and in ``runs/release-1.2-drc-windows.txt``;
+the sign-off summary of the two seed 18 bank runs is in
+``runs/release-1.2-drc-seed18.txt``.
 That build's checkout is of commit b939721, so the seed lists that
 ``scripts/drc_windows.mk`` now holds were given on make's command line.
 
@@ -75,36 +77,40 @@ A run draws its windows by its seed, and not evenly: among the cuts of the
 121 seeds read on the base top (below), 14 windows, all in the channel
 between the north and south banks (rows 5 and 6), came up in at least nine
 seeds of ten, and 39 windows in at least half, while the rest of each
-seed's 58 were spread over the other windows. Release 1.1's seeds were not run again in their own order, since
-the layouts changed. Each candidate seed was first started with ``-j 1``
+seed's 58 were spread over the other windows. Release 1.1's seeds were
+not run again in their own order, since the layouts changed. Each candidate seed was first started with ``-j 1``
 and stopped as soon as its 58 window files were cut, before any rule ran,
 and the windows that it cuts were read from those files: 121 seeds on the
 base top (1 to 4, 11 to 22 and 24 to 128; those of seeds 5 to 10 and 23
 were stopped before all their cuts were written and are not counted), 1 to
-17 on the grade's top, and 15 to 40 on the key bank. On three seeds (1, 57 and 89) the
-ECO revision's top was cut in the same windows as the base top, so the
+17 on the grade's top, and 15 to 40 on the key bank. On three seeds (1, 57
+and 89) the ECO revision's top was cut in the same windows as the base top, so the
 base top's cuts stood for both. Each next full run then took the seed whose
 cuts held the most windows that neither the complete runs nor the runs
-under way had drawn on that top. Seeds 1, 2, 57 and 89 were run before the
-first choice. The full runs drew the windows that their stopped runs had
-shown.
+under way had drawn on that top. Seeds 1 and 2 were run before any cuts
+had been read, and 57 and 89 were chosen from the cuts of the first 15
+seeds. Each of the 37 full runs on the base top drew the same windows as
+its stopped run. On the ECO revision's top, 3 of the 9 full runs (seeds
+47, 69 and 112) each drew one window in place of another that the base
+top's cuts had shown.
 
 The later seeds added few windows each: in the order in which they were
 run, the first 19 runs on the base top left 30 of its windows undrawn, and
-each of the 18 runs after them added one or two.
+each of the 18 runs after them added one to three.
 
 4. Not run
 ----------
 
-The ECO revision's top has 185 of 253 windows drawn in 10 runs. By the cuts of
-the stopped runs, about 24 further seeds would draw the other
-68 of its windows; they were not run. The grade's top had seeds 1 to
+The ECO revision's top has 185 of 253 windows drawn in 10 runs. By the
+base top's cuts, about 24 further seeds would draw the other 68 of its
+windows; they were not run. The grade's top had seeds 1 to
 17 started and stopped for their cuts only, none was run in full, and it
 stays at the 54 of 259 windows of its sign-off run. ECO 2 alone on the
 base top, part of neither revision's hand-off, stays on its sign-off run's
 57 of 253 windows. ``make drc-windows`` therefore fails for
 ``kc_slice.eco12`` and, with ``GRADE=g1300``, for ``kc_slice.g1300``, and
-``signoff/pending`` lists the three tops.
+``signoff/pending`` lists those two tops. ECO 2 alone is in no list of
+``make drc-windows`` and has no pending row.
 
 Given the base top's seed 0 run alone, ``scripts/drc_windows.py`` reports
 57 of 250 windows, lists the 193 missing and fails, as it did for the
@@ -113,8 +119,8 @@ release run record.
 5. Run time
 -----------
 
-A run of a slice top took 14 to 25 minutes with ``-j 4``, about three minutes
-of them on one core before the deck; a bank run took 5 to 11 minutes. A
+A run of a slice top took 14 to 25 minutes with ``-j 4``, about three
+minutes of them on one core before the deck; a bank run took 5 to 11 minutes. A
 stopped run took about four and a half minutes on one core for a top and
 one minute for a bank. The runs were made three and four at a time, with
 three stopped runs beside them, from 13:55 to 18:36.

@@ -304,3 +304,5 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,instances,dens
 2026-12-27,kc_bank_eco1,drc_windows_seeds_0-3_8_9_11_18_45_of_45,,,,,0,,,,2026-12-27-drc-windows-1.2.rst
 2026-12-27,kc_slice,drc_windows_38_seeds_250_of_250,,,,,0,,,,2026-12-27-drc-windows-1.2.rst
 2026-12-27,kc_slice_eco12,drc_windows_10_seeds_185_of_253,,,,,0,,,,2026-12-27-drc-windows-1.2.rst
+2026-12-27,kc_slice_g1300,drc_windows_seed_0_54_of_259,,,,,0,,,,2026-12-27-drc-windows-1.2.rst
+2026-12-27,kc_slice_eco2,drc_windows_seed_0_57_of_253,,,,,0,,,,2026-12-27-drc-windows-1.2.rst
