@@ -225,16 +225,18 @@ counters alone. The other fields of an invalid entry are not specified.
 
 A frame accepted on a slot in state NEW raises a promotion request for that
 address, key ID, bank, way and slot. Frames on a current or OLD slot never
-raise one. The install engine keeps up to four requests. A request that finds
-the queue full is dropped, and the next frame accepted on the slot raises it
-again. Requests raised while the table is disabled are discarded, and DISABLE
-empties the queue.
+raise one. The install engine queues up to four requests, and a request
+leaves the queue when its probe is issued. A request that finds the queue full
+is dropped, and the next frame accepted on the slot raises it again. Requests
+raised while the table is disabled are discarded, and DISABLE empties the
+queue.
 
-The engine takes a request only when no command is active or waiting, and a
-command that arrives while a promotion's probe is in flight waits for that
-promotion to end. The engine looks the address up again, and if the entry is
-still in the same bank and way and the slot is still NEW with the same key ID,
-it makes that slot current and marks the former current slot OLD. The counters
+The engine issues a request's probe only when no command is active or waiting.
+A command that arrives while a promotion's probe is in flight waits for that
+promotion to end, and a command goes before a promotion whose probe has not
+been issued. The engine looks the address up again, and if the entry is still
+in the same bank and way and the slot is still NEW with the same key ID, it
+makes that slot current and marks the former current slot OLD. The counters
 are not changed, and no status is reported. Otherwise the request is
 discarded.
 
@@ -626,8 +628,9 @@ change all later frames see it.
      - The first promotes, the others find the slot current and are
        discarded.
    * - A promotion and a command
-     - One at a time. A command written during a promotion waits for it, and
-       a pending command goes before a pending promotion.
+     - One at a time. A command written while a promotion's probe is in
+       flight waits for that promotion, and a command goes before a promotion
+       whose probe has not been issued.
    * - A MATRIX command and requests
      - MATRIX runs only while the table is disabled, so requests get
        NOT_READY and read nothing.

@@ -177,12 +177,12 @@ sweep and the matrix sweep are the only other writers of the macros. They run
 only while the table is disabled, when requests do not read the macros, and
 the engine writes no tag word while a sweep runs.
 
-A promotion gives way to a command. The engine starts a promotion only when
-no command is waiting, and a command that arrives while a promotion's probe is
-in flight waits until that promotion has written its tag word or been
-discarded. An INSERT posts its OK status when its write is issued, before the
-write lands, which is safe because operations land in order and DISABLE drains
-the pipeline.
+A promotion gives way to a command. The engine issues a promotion's probe
+only when no command is waiting, and a command that arrives while a
+promotion's probe is in flight waits until that promotion has written its tag
+word or been discarded. An INSERT posts its OK status when its write is
+issued, before the write lands, which is safe because operations land in
+order and DISABLE drains the pipeline.
 
 3.2 Counter Bypass
 ------------------

@@ -81,6 +81,7 @@ module kc_install (
   } state_t;
 
   state_t      state_q;
+  logic        work_promote_q;
   logic        enable_q;
   logic [2:0]  errors_q;
   logic        cmd_pending_q;
@@ -111,11 +112,16 @@ module kc_install (
   logic [QUEUE_BITS:0]            queue_count_q;
   logic                           queue_push;
   logic                           queue_pop;
+  logic                           promote_start;
+  logic                           promote_withdraw;
 
-  // A full queue drops the request. A promotion gives way to a command that
-  // has arrived, and a command waits for a promotion that has started.
-  assign queue_push = pro_valid & enable_q & (queue_count_q != (QUEUE_BITS+1)'(PROMOTE_DEPTH));
-  assign queue_pop  = (state_q == IDLE) & ~cmd_valid & ~cmd_pending_q & enable_q & (queue_count_q != '0);
+  // A full queue drops the request. A request leaves the queue only when its
+  // probe is taken, so that a command arriving before that takes the engine
+  // back and DISABLE still discards the request.
+  assign queue_push       = pro_valid & enable_q & (queue_count_q != (QUEUE_BITS+1)'(PROMOTE_DEPTH));
+  assign promote_start    = (state_q == IDLE) & ~cmd_valid & ~cmd_pending_q & enable_q & (queue_count_q != '0);
+  assign queue_pop        = (state_q == PROBE_ISSUE) & work_promote_q & op_taken;
+  assign promote_withdraw = (state_q == PROBE_ISSUE) & work_promote_q & ~op_taken & (cmd_valid | cmd_pending_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !enable_q) begin
@@ -148,7 +154,6 @@ module kc_install (
   // ---------------------------------------------------------------------------
 
   logic        start_command;
-  logic        work_promote_q;
   logic [3:0]  work_opcode_q;
   logic [47:0] work_addr_q;
   logic [1:0]  work_key_id_q;
@@ -173,7 +178,7 @@ module kc_install (
       work_way_q     <= 1'b0;
       work_slot_q    <= 1'b0;
       work_row_q     <= cmd_row;
-    end else if (queue_pop) begin
+    end else if (promote_start) begin
       work_promote_q <= 1'b1;
       work_opcode_q  <= CMD_NOP;
       work_addr_q    <= queue_addr_q[queue_head_q];
@@ -373,7 +378,7 @@ module kc_install (
 
       if (offer) begin
         op_valid_q <= 1'b1;
-      end else if (op_taken) begin
+      end else if (op_taken | promote_withdraw) begin
         op_valid_q <= 1'b0;
       end
 
@@ -402,7 +407,7 @@ module kc_install (
               default: begin
               end
             endcase
-          end else if (queue_pop) begin
+          end else if (promote_start) begin
             state_q <= PROBE_ISSUE;
           end
         end
@@ -410,6 +415,8 @@ module kc_install (
         PROBE_ISSUE: begin
           if (op_taken) begin
             state_q <= PROBE_WAIT;
+          end else if (promote_withdraw) begin
+            state_q <= IDLE;
           end
         end
 
@@ -513,7 +520,7 @@ module kc_install (
               report_code = STATUS_BAD_OPCODE;
             end
           endcase
-        end else if (queue_pop) begin
+        end else if (promote_start) begin
           offer = 1'b1;
         end
       end

@@ -15,7 +15,7 @@
  );
  
    import kc_pkg::*;
-@@ -641,6 +647,33 @@
+@@ -648,6 +654,33 @@
    end
  
    // ---------------------------------------------------------------------------
@@ -49,7 +49,7 @@
    // Outputs
    // ---------------------------------------------------------------------------
  
-@@ -649,6 +682,7 @@
+@@ -656,6 +689,7 @@
    assign sts_key_addr = sts_key_addr_q;
    assign table_enable = enable_q;
    assign errors       = errors_q;
