@@ -482,9 +482,9 @@ Code  Name        Meaning
 
 The commands behave as follows.
 
-* INSERT and DELETE follow section 6.2. Each waits for idle lookup cycles, two
-  of them at least, so it does not complete while requests arrive in each
-  cycle.
+* INSERT and DELETE follow section 6.2. Each waits for an idle lookup cycle
+  for its probe and, if it writes, one more for its write, so it does not
+  complete while requests arrive in each cycle.
 * MATRIX writes one row of one bank's matrix and clears that bank's tag array
   (128 cycles). If that bank is still sweeping, it first waits for the sweep
   to end.
@@ -574,9 +574,10 @@ Lookups go on through a ring reset.
 With ``test_mode`` at 1 each reset synchroniser passes its port straight
 through, and P and Q are the first ``clk`` and ``ring_clk`` edges after the
 port rises. The first request accepted is then the one sampled at P+1, and
-the ring node takes its first word at Q, as a header. ``test_mode`` is changed
-only while both resets are asserted, and the minimum lengths are those of the
-functional mode.
+the ring node takes its first word at Q, as a header, and a CMD write whose
+data word is taken before Q+3 is refused. ``test_mode`` is changed only while
+both resets are asserted, and the minimum lengths are those of the functional
+mode.
 
 ======================
 11. Requests That Meet

@@ -500,7 +500,8 @@ When both resets are asserted, each must meet its minimum, and they can be
 released in either order. At power-up both are asserted with both clocks
 running for at least 20 ``clk`` and 4 ``ring_clk`` cycles, which also fills
 the plain synchronisers with known values. After a core reset the banks sweep
-for 128 cycles from P+3, and ENABLE cannot complete before P+131.
+for 128 cycles from P+3 (P+1 in test mode), and ENABLE cannot complete before
+P+131 (P+129 in test mode).
 
 6.4 Test
 --------
