@@ -601,10 +601,12 @@ The findings and cases are listed in the following table.
      - minor
      - The ECO scripts repair hold over the whole level on the routed
        database, and the ECO configurations are signed off over the whole
-       level, with the model check of the ECO revision. The flat timing of
-       the ECO revision is not run, which is listed as open.
+       level, with the model check of the ECO revision. The ECO revision
+       and ECO 2 alone are timed flat as the base is, in both modes at both
+       corners (Puku-KC Specification, section 9.6).
      - sign-off ``slack`` of ``kc_bank-eco1``, ``kc_slice-eco12`` and
-       ``kc_slice-eco2``, ``make model-check`` (eco)
+       ``kc_slice-eco2``, ``make model-check`` (eco), ``make
+       flat-timing-eco``
    * - P1.7
      - The evidence for the 5 ps margin compared the worst hold of each
        level with the flat timing's worst, which says nothing of how much

@@ -1236,8 +1236,11 @@ The flip-flops that ECO 1 and ECO 2 add join existing leaves, so their clock
 arrives with their neighbours'. Their load delays every sink of that leaf by
 a little, so the ECO scripts repair hold over the whole level on the routed
 database, to the same 5 ps margin, and each ECO configuration is signed off
-over the whole level. The flat timing is run on the base revision only. The 1.3 GHz grade keeps every figure of this section, because hold
-does not depend on the period. In release 1.1 its levels' means lay 11.9 ps
+over the whole level. The ECO revision and ECO 2 alone are also timed flat,
+as the base is, in both modes at both corners, so that the skew between the
+levels and the joined-wire hold of each partition edge are checked with the
+new flip-flops in place. The 1.3 GHz grade keeps every figure of this
+section, because hold does not depend on the period. In release 1.1 its levels' means lay 11.9 ps
 apart at FF.
 
 =================

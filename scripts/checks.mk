@@ -8,7 +8,7 @@ TCLSH         ?= tclsh
 CHECK_DIR     := $(BUILD)/checks
 CHECK_LIMIT   := timeout 1800
 CHECK_THREADS := 4
-OWN_CHECKS    := check flat-timing scan-shift eco-scan xcheck model-check targets
+OWN_CHECKS    := check flat-timing flat-timing-eco scan-shift eco-scan xcheck model-check targets
 ifneq ($(GRADE),)
 OWN_CHECKS    := check flat-timing scan-shift xcheck model-check targets
 endif
@@ -38,10 +38,26 @@ case_passed  = { echo "bad case $(1) passed"; exit 1; }
 # ===========================================================================
 
 # A level without SPEF gets a placement estimate first, then each mode and
-# corner is timed in a session of its own.
-FLAT_DIR      = $(CHECK_DIR)/flat_timing
-FLAT_RUN      = BUILD=$(BUILD) GRADE=$(GRADE) $(CHECK_LIMIT) $(STA) -threads $(CHECK_THREADS) -exit -no_init -no_splash scripts/flat_timing.tcl
-FLAT_ESTIMATE = BUILD=$(BUILD) GRADE=$(GRADE) PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_LIMIT) $(OPENROAD) -threads $(CHECK_THREADS) -exit -no_init -no_splash scripts/flat_timing.tcl
+# corner is timed in a session of its own. FLAT_REVISION names a late
+# revision, whose edited levels come from their own build folders.
+FLAT_REVISION ?=
+FLAT_CASES    ?= $(wildcard tests/cases/flat_timing_*.tcl)
+FLAT_DIR      = $(CHECK_DIR)/flat_timing$(if $(FLAT_REVISION),_$(FLAT_REVISION))
+FLAT_ENV      = BUILD=$(BUILD) GRADE=$(GRADE) FLAT_REVISION=$(FLAT_REVISION)
+FLAT_RUN      = $(FLAT_ENV) $(CHECK_LIMIT) $(STA) -threads $(CHECK_THREADS) -exit -no_init -no_splash scripts/flat_timing.tcl
+FLAT_ESTIMATE = $(FLAT_ENV) PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_LIMIT) $(OPENROAD) -threads $(CHECK_THREADS) -exit -no_init -no_splash scripts/flat_timing.tcl
+
+# The ECO revision and ECO 2 alone add flip-flops on the clock leaves of the
+# banks and of the top, so both are timed flat as the base is, each with the
+# bad cases of a late bank and of an unjoined partition edge.
+FLAT_ECO_CASES := tests/cases/flat_timing_late_bank.tcl tests/cases/flat_timing_crossing_unjoined.tcl
+
+flat-timing-eco:
+	@status=0; \
+	for revision in eco12 eco2; do \
+	  $(MAKE) --no-print-directory flat-timing FLAT_REVISION=$$revision FLAT_CASES="$(FLAT_ECO_CASES)" || status=1; \
+	done; \
+	exit $$status
 
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
@@ -58,7 +74,8 @@ flat-timing:
 	  grep '^\(PASS\|FAIL\|OPEN\|INFO\|NOTE\)  \|^Error\|^flat_timing' $$log; \
 	  $(call verdict_seen,$$log,flat_timing $$mode/$$corner); \
 	done; done; \
-	for case in tests/cases/flat_timing_*.tcl; do \
+	test -n "$(FLAT_CASES)" || { echo "flat_timing: no bad cases"; exit 1; }; \
+	for case in $(FLAT_CASES); do \
 	  log=$(FLAT_DIR)/$$(basename $$case .tcl).log; \
 	  FLAT_MODE=func FLAT_CORNER=slow FLAT_LIBS="$(SLOW_LIBS)" FLAT_EDIT=$$case FLAT_SUMMARY=$(FLAT_DIR)/case.txt \
 	    $(FLAT_RUN) > $$log 2>&1 && $(call case_passed,$$case); \

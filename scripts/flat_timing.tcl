@@ -4,11 +4,34 @@
 # FLAT_MODE=func FLAT_CORNER=slow FLAT_LIBS="..." sta -exit scripts/flat_timing.tcl
 # FLAT_ESTIMATE=LEVEL FLAT_LIBS="..." openroad -exit scripts/flat_timing.tcl
 # FLAT_EDIT is sourced after the constraints, to damage a run on purpose,
-# and FLAT_SUMMARY then keeps its figures apart.
+# and FLAT_SUMMARY then keeps its figures apart. FLAT_REVISION=eco12 times
+# the ECO revision and FLAT_REVISION=eco2 ECO 2 alone on the base banks.
 
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
-set out $build/checks/flat_timing
 set levels {kc_bank kc_lookup kc_slice}
+
+# levels of a revision
+set revision [expr {[info exists ::env(FLAT_REVISION)] ? $::env(FLAT_REVISION) : ""}]
+foreach level $levels {
+  set dir($level) $build/$level
+}
+switch -- $revision {
+  "" {
+    set out $build/checks/flat_timing
+  }
+  eco12 {
+    set dir(kc_bank) $build/kc_bank_eco1
+    set dir(kc_slice) $build/kc_slice_eco12
+    set out $build/checks/flat_timing_eco12
+  }
+  eco2 {
+    set dir(kc_slice) $build/kc_slice_eco2
+    set out $build/checks/flat_timing_eco2
+  }
+  default {
+    error "flat_timing: unknown revision '$revision'"
+  }
+}
 file mkdir $out
 
 if {[info commands suppress_message] eq ""} {
@@ -18,19 +41,19 @@ source flow/kc_slice/setup.tcl
 
 # The final netlist where it exists, else the latest placed one.
 proc placed_stage {level} {
-  global build
+  global dir
   foreach stage {final route cts place gplace} {
-    if {[file exists $build/$level/$stage.v]} {
+    if {[file exists $dir($level)/$stage.v]} {
       return $stage
     }
   }
-  error "flat_timing: $level has no placed netlist in $build/$level"
+  error "flat_timing: $level has no placed netlist in $dir($level)"
 }
 
 proc parasitics {level stage} {
-  global build out
-  if {[file exists $build/$level/$stage.spef]} {
-    return [list $build/$level/$stage.spef extracted]
+  global dir out
+  if {[file exists $dir($level)/$stage.spef]} {
+    return [list $dir($level)/$stage.spef extracted]
   }
   return [list $out/$level.$stage.spef "estimated from placement"]
 }
@@ -63,11 +86,11 @@ if {[info exists ::env(FLAT_ESTIMATE)]} {
   # clock nets take the clock wire values.
   if {$level eq "kc_slice"} {
     foreach block $::level_blocks {
-      read_lef $build/$block/$block.lef
-      read_liberty $build/$block/${block}_slow.lib
+      read_lef $dir($block)/$block.lef
+      read_liberty $dir($block)/${block}_slow.lib
     }
   }
-  read_def $build/$level/$stage.def
+  read_def $dir($level)/$stage.def
   source $platform/setRC.tcl
 
   # The estimate is written in the session's units under a header that says
@@ -100,7 +123,7 @@ foreach library $::env(FLAT_LIBS) {
 }
 foreach level $levels {
   set stage($level) [placed_stage $level]
-  read_verilog $build/$level/$stage($level).v
+  read_verilog $dir($level)/$stage($level).v
 }
 link_design kc_slice
 
@@ -281,7 +304,7 @@ proc slack_figures {side} {
 }
 
 set summary [open $summary_file.part w]
-puts $summary "netlists {[lmap level $levels {list $level $stage($level) [lindex [exec sha256sum $build/$level/$stage($level).v] 0]}]}"
+puts $summary "netlists {[lmap level $levels {list $level $stage($level) [lindex [exec sha256sum $dir($level)/$stage($level).v] 0]}]}"
 puts $summary "tree $tree"
 puts $summary "joined_nets [dict size $joined_total]"
 
