@@ -232,6 +232,22 @@ begin
   queue_count := 0;
 end;
 
+procedure pop_queue();
+begin
+  for i : queue_t do
+    if i + 1 < queue_count then
+      queue[i] := queue[i + 1];
+    endif;
+  endfor;
+  queue_count := queue_count - 1;
+  undefine queue[queue_count];
+end;
+
+function command_waiting() : boolean;
+begin
+  return core_command = CC_IDLE & armed & core_request & !busy;
+end;
+
 -- ---------------------------------------------------------------------------
 -- Install engine
 -- ---------------------------------------------------------------------------
@@ -639,7 +655,8 @@ end;
 
 rule "core takes command"
   !core_reset & core_command = CC_IDLE & (armed | FAULT = 5) & core_request
-  & (engine = EN_IDLE | busy | (FAULT = 23 & promoting))
+  & (engine = EN_IDLE | (engine = EN_ISSUE_PROBE & promoting) | busy
+     | (FAULT = 23 & promoting))
 ==>
 begin
   if busy then
@@ -708,12 +725,18 @@ end;
 -- Install engine
 -- ---------------------------------------------------------------------------
 
+-- A promotion leaves the queue when its probe is issued, and a waiting
+-- command takes the engine back before that.
 rule "engine issues probe"
   !core_reset & engine = EN_ISSUE_PROBE & pipe_count < PIPE_DEPTH
+  & !(promoting & command_waiting())
 ==>
 var
   x : element_t;
 begin
+  if promoting then
+    pop_queue();
+  endif;
   undefine x;
   x.kind := PROBE;
   x.read := false;
@@ -796,19 +819,11 @@ end;
 
 -- promotions give way to a waiting ring command
 rule "engine takes promotion"
-  !core_reset & engine = EN_IDLE & queue_count > 0 & enable
-  & !(core_command = CC_IDLE & armed & core_request & !busy)
+  !core_reset & engine = EN_IDLE & queue_count > 0 & enable & !command_waiting()
 ==>
 begin
   promoting := true;
   promotion := queue[0];
-  for i : queue_t do
-    if i + 1 < queue_count then
-      queue[i] := queue[i + 1];
-    endif;
-  endfor;
-  queue_count := queue_count - 1;
-  undefine queue[queue_count];
   engine := EN_ISSUE_PROBE;
 end;
 
