@@ -466,9 +466,13 @@ package kc_ref_model;
     // ------------------------------------------------------------------------
 
     // The install engine works through its queue in order when idle slots allow.
+    // A command that the core has taken goes before every queued request whose
+    // probe is not yet issued, so nothing is drained while a command waits. The
+    // bench drains only once a command that it wrote has reached the core.
     function void drain_promotions();
       promotion_t request;
       entry_t     entry;
+      if (pending && !pending_done) return;
       while (promotions.size() > 0) begin
         request = promotions.pop_front();
         entry = tags[request.bank][request.bucket][request.way];

@@ -161,8 +161,8 @@
      endfunction
  
      // ------------------------------------------------------------------------
-@@ -471,6 +537,8 @@
-       entry_t     entry;
+@@ -475,6 +541,8 @@
+       if (pending && !pending_done) return;
        while (promotions.size() > 0) begin
          request = promotions.pop_front();
 +        // the engine's probe for a promotion is not timed here
@@ -170,7 +170,7 @@
          entry = tags[request.bank][request.bucket][request.way];
          if (state_valid(entry.state) && entry.addr == request.addr &&
              slot_is_new(entry.state, request.slot) && slot_key(entry, request.slot) == request.key_id) begin
-@@ -628,6 +696,7 @@
+@@ -632,6 +700,7 @@
          CMD_CLEAR_ERRORS: begin
            errors_set = '0;
            errors_change_ns = now_ns;
@@ -178,7 +178,7 @@
          end
  
          default: begin
-@@ -658,6 +727,7 @@
+@@ -662,6 +731,7 @@
        more = {found.corrected, 1'b0, found.any_ecc};
        if ((errors_set | more) != errors_set) errors_change_ns = now_ns;
        errors_set |= more;
@@ -186,7 +186,7 @@
      endfunction
  
      // ------------------------------------------------------------------------
-@@ -678,6 +748,7 @@
+@@ -682,6 +752,7 @@
        enabled = 0;
        errors_set = '0;
        errors_change_ns = now_ns;
@@ -194,7 +194,7 @@
        core_in_reset = 1;
        reset_change_ns = now_ns;
        if (pending && pending_cmd[3:0] == CMD_MATRIX && pending_cmd[11:9] < 7)
-@@ -710,6 +781,7 @@
+@@ -714,6 +785,7 @@
        busy = 0;
        key_addr_reg = '0;
        key_addr_known = 1;
@@ -202,7 +202,7 @@
      endfunction
  
      // Ring reset: a command the core has taken is held until the ring side
-@@ -735,6 +807,7 @@
+@@ -739,6 +811,7 @@
  
      function void reg_write(logic [7:0] offset, logic [15:0] value);
        if (offset >= REG_ARG_ADDR && offset < REG_CMD) args[offset - 1] = value;
@@ -210,7 +210,7 @@
      endfunction
  
      // CMD write: tells whether it is taken
-@@ -904,6 +977,10 @@
+@@ -908,6 +981,10 @@
            if (now_ns - errors_change_ns < SETTLE_NS) mask[2:0] = 3'b000;
          end
          REG_NODE:     value = {enumerated, 9'd0, node};
