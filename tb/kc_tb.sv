@@ -262,6 +262,7 @@ module kc_tb;
     // request on the port this cycle, for the sampling edge
     bit          drive_valid   = 0;
     bit          drive_ready   = 0;
+    int          drive_transition = 0;
     bit          drive_execute = 0;
     logic [15:0] drive_tag     = '0;
     longint      drive_cycle   = 0;
@@ -427,7 +428,7 @@ module kc_tb;
       // looked up if lkp_ready was 1 in the request's cycle
       if (drive_ready) begin
         result = model.predict(edge_count, pins.lkp_req_addr, pins.lkp_req_key_id, pins.lkp_req_pn);
-        if (transition_dir < 0 && (result.counter_write || result.error_event))
+        if (drive_transition < 0 && (result.counter_write || result.error_event))
           fail("bench sent a request with side effects while the table was disabled");
         model.commit(edge_count, result, $realtime);
         entry.drop = result.drop;
@@ -525,6 +526,7 @@ module kc_tb;
         check_ready();
       end
       drive_ready = pins.lkp_ready === 1'b1;
+      drive_transition = transition_dir;
       drive_slot();
     endfunction
 
