@@ -268,6 +268,7 @@ module kc_tb;
     longint      drive_cycle   = 0;
     int          drive_intended = -1;
     logic [15:0] next_tag      = '0;
+    longint      idle_edges    = 0;
 
     // throughput window
     longint window_start    = -1;
@@ -443,6 +444,7 @@ module kc_tb;
 
     function automatic void clock_rise();
       edge_count = edge_count + 1;
+      if (!drive_valid) idle_edges++;
       if (drive_execute) begin
         model.execute_pending(edge_count, $realtime);
         check_model();
@@ -1943,6 +1945,100 @@ module kc_tb;
       check_keys(addr);
     endtask
 
+    // Key ID 0 current and key ID 1 new, then a frame accepted on the new
+    // slot at full rate. Its promotion waits in the queue, because no idle
+    // slot comes for the probe. The bench stays at full rate.
+    task automatic hold_promotion(output logic [47:0] addr);
+      addr = fresh_address();
+      reserve(addr);
+      drain();
+      insert(addr, 0, 0, 48'd100, ST_OK);
+      if (model.key_addr_reg[0] != 1'b0) fail("bench scenario: first key not in slot 0");
+      insert(addr, 1, 0, 48'd100, ST_OK);
+      if (model.key_addr_reg[0] != 1'b1) fail("bench scenario: second key not in slot 1");
+      if (entry_of(addr).state != {1'b0, OTHER_NEW}) fail("bench scenario: second key not new");
+
+      traffic_rate = 100;
+      repeat (50) @(posedge clk);
+      directed.push_back(request_slot(addr, 1, 48'd101, DROP_ACCEPT));
+      while (directed.size() > 0) @(posedge clk);
+      repeat (LATENCY + 2) @(posedge clk);
+      if (model.promotions.size() != 1 || !promotion_waiting(addr))
+        fail("bench scenario: promotion not queued");
+    endtask
+
+    // Commands that need no idle slot complete while the promotion waits.
+    // DISABLE drops lkp_ready and empties the queue, so a rekey after the
+    // next ENABLE still finds slot 1 new and replaces it.
+    task automatic commands_past_promotion();
+      logic [47:0] addr;
+      logic [3:0]  opcodes [4];
+      longint      idle_mark;
+      int          answer;
+
+      opcodes = '{CMD_ENABLE, CMD_CLEAR_ERRORS, 4'd9, CMD_DISABLE};
+      hold_promotion(addr);
+      idle_mark = idle_edges;
+      repeat (100) @(posedge clk);
+      foreach (opcodes[i]) begin
+        issue(command_word(opcodes[i], 0, 0, 0, 0), answer);
+        if (answer != WRITE_ACCEPTED) fail($sformatf("command %0d refused behind a promotion", opcodes[i]));
+        wait_status(500);
+        if (model.status_code != ((opcodes[i] < 4'd7) ? ST_OK : ST_BAD_OPCODE))
+          fail($sformatf("bench scenario: command %0d status %0d", opcodes[i], model.status_code));
+      end
+      if (idle_edges != idle_mark) fail("bench scenario: idle slot during the commands");
+      if (pins.lkp_ready !== 1'b0) fail("lkp_ready still 1 after DISABLE");
+      if (model.promotions.size() != 0) fail("bench scenario: promotion kept through DISABLE");
+
+      command(CMD_ENABLE);
+      drain();
+      insert(addr, 2, 0, 48'd300, ST_OK);
+      if (model.key_addr_reg[0] != 1'b1) fail("bench scenario: rekey after DISABLE not in slot 1");
+      expect_entry(addr, {1'b0, OTHER_NEW}, 0, 2);
+    endtask
+
+    // A rekey with a key ID in no live slot, written at full rate while a
+    // promotion of the new slot 1 waits. Single idle slots follow, 0, 32,
+    // 200, 400, 600 and 1000 cycles on. The rekey goes first and replaces
+    // slot 1, and the promotion then finds another key ID there.
+    task automatic rekey_behind_promotion(input logic [47:0] addr, input logic [1:0] key_id, input logic [47:0] pn);
+      int answer;
+      if (!promotion_waiting(addr)) fail("bench scenario: no promotion waiting for the rekey");
+      set_args(addr, pn);
+      issue(command_word(CMD_INSERT, key_id, 0, 0, 0), answer);
+      if (answer != WRITE_ACCEPTED) fail("rekey refused behind a promotion");
+      repeat (60) @(posedge clk);
+
+      for (int i = 0; i <= 1000; i++) directed.push_back(filler_slot(i inside {0, 32, 200, 400, 600, 1000}));
+      while (directed.size() > 0) @(posedge clk);
+      repeat (LATENCY + 2) @(posedge clk);
+
+      // The idle slots were enough for the rekey and the promotion, so the
+      // queue is drained here, while the rekey still waits for its status.
+      model.drain_promotions();
+      check_model();
+      wait_status(500);
+      if (model.status_code != ST_OK || model.key_addr_reg[0] != 1'b1)
+        fail("bench scenario: rekey behind a promotion not in slot 1");
+      drain();
+    endtask
+
+    // K0 stays current, K2 is new and K1 is gone. The second rekey, behind
+    // the promotion of K2, shows that slot 0 is still current.
+    task automatic rekey_past_promotion();
+      logic [47:0] addr;
+      hold_promotion(addr);
+      rekey_behind_promotion(addr, 2, 48'd200);
+      expect_entry(addr, {1'b0, OTHER_NEW}, 0, 2);
+      lookup(addr, 0, 48'd101, DROP_ACCEPT);
+      lookup(addr, 1, 48'd102, DROP_NO_KEY);
+      lookup(addr, 2, 48'd201, DROP_ACCEPT);
+      rekey_behind_promotion(addr, 3, 48'd300);
+      expect_entry(addr, {1'b0, OTHER_NEW}, 0, 3);
+      traffic_rate = 60;
+    endtask
+
     task automatic test_rekey();
       logic [47:0] addr;
       logic [47:0] old_entry;
@@ -2070,6 +2166,10 @@ module kc_tb;
       // the rekey replaces the slot that is not current, which shows the promotion
       insert(new_entry, 0, 0, 48'd50);
       expect_entry(new_entry, 3'b110, 0, 3);
+
+      // commands and a promotion that waits for an idle slot
+      commands_past_promotion();
+      rekey_past_promotion();
       settle();
       read_check(REG_ERRORS);
     endtask

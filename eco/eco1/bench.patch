@@ -63,7 +63,7 @@
  
      // addresses the bench inserted and those it must not look up now
      logic [47:0] known [$];
-@@ -327,6 +329,7 @@
+@@ -328,6 +330,7 @@
        request.key_id = random_below(4);
        request.pn = random48();
        request.group = random_below(2);
@@ -71,7 +71,7 @@
        request.intended = -1;
        if (!model.enabled && transition_dir == 0) begin
          if (known.size() > 0 && chance(50)) request.addr = known[random_below(known.size())];
-@@ -357,6 +360,10 @@
+@@ -358,6 +361,10 @@
        pick = random_below(2);
        if (!kc_model::slot_live(entry.state, pick)) pick = 1 - pick;
        request.key_id = kc_model::slot_key(entry, pick);
@@ -82,7 +82,7 @@
        counter = model.counters[found.bank][bucket][found.way][pick];
        replay = (roll < traffic_miss + traffic_no_key + traffic_replay) || transition_dir != 0;
        if (kc_model::slot_is_new(entry.state, pick) && !promotion_allowed(found.bank, bucket, found.way, pick))
-@@ -368,6 +375,21 @@
+@@ -369,6 +376,21 @@
        return request;
      endfunction
  
@@ -104,7 +104,7 @@
      // drive the next pipeline slot
      function automatic void drive_slot();
        slot_t slot;
-@@ -388,7 +410,7 @@
+@@ -389,7 +411,7 @@
          pins.lkp_req_addr = slot.addr;
          pins.lkp_req_key_id = slot.key_id;
          pins.lkp_req_pn = slot.pn;
@@ -113,7 +113,7 @@
          pins.lkp_req_tag = next_tag;
          drive_valid = 1;
          drive_tag = next_tag;
-@@ -427,7 +449,8 @@
+@@ -428,7 +450,8 @@
  
        // looked up if lkp_ready was 1 in the request's cycle
        if (drive_ready) begin
@@ -123,7 +123,7 @@
          if (drive_transition < 0 && (result.counter_write || result.error_event))
            fail("bench sent a request with side effects while the table was disabled");
          model.commit(edge_count, result, $realtime);
-@@ -436,8 +459,9 @@
+@@ -437,8 +460,9 @@
          entry.key_addr = result.key_addr;
        end
        if (drive_intended >= 0 && int'(entry.drop) != drive_intended)
@@ -135,7 +135,7 @@
        expected.push_back(entry);
      endfunction
  
-@@ -822,6 +846,7 @@
+@@ -824,6 +848,7 @@
        slot.key_id = key_id;
        slot.pn = pn;
        slot.group = random_below(2);
@@ -143,7 +143,7 @@
        slot.intended = intended;
        return slot;
      endfunction
-@@ -2334,6 +2359,193 @@
+@@ -2434,6 +2459,193 @@
      endtask
  
      // ==========================================================================
@@ -337,7 +337,7 @@
      // Test: ring registers, refusals and command status
      // ==========================================================================
  
-@@ -2505,6 +2717,7 @@
+@@ -2605,6 +2817,7 @@
        wait_core_ready();
  
        case (test_name)

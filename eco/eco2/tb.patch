@@ -223,7 +223,7 @@
      endfunction
 --- a/tb/kc_tb.sv
 +++ b/tb/kc_tb.sv
-@@ -613,6 +613,7 @@
+@@ -615,6 +615,7 @@
        if (got != 2 || got_header !== header || got_data !== value)
          fail($sformatf("WRITE frame %h %h came back as %h %h", header, value, got_header, got_data));
        if (model.enumerated && offset != REG_CMD) model.reg_write(offset, value);
@@ -231,7 +231,7 @@
      endtask
  
      task automatic enumerate(input logic [5:0] address);
-@@ -1325,6 +1326,7 @@
+@@ -1327,6 +1328,7 @@
        while (cycle < window_end - 200) begin
          read_check(REG_ID);
          read_check(REG_ERRORS);
@@ -239,7 +239,7 @@
          ring_idle(20);
        end
        if (!model.pending) fail("an insert finished without an idle slot");
-@@ -1349,6 +1351,10 @@
+@@ -1351,6 +1353,10 @@
        drain();
        settle();
        read_check(REG_ERRORS);
@@ -250,7 +250,7 @@
      endtask
  
      // ==========================================================================
-@@ -2486,6 +2492,326 @@
+@@ -2586,6 +2592,326 @@
        read_status(status);
      endtask
  
@@ -577,7 +577,7 @@
      // ==========================================================================
      // Run
      // ==========================================================================
-@@ -2515,6 +2841,7 @@
+@@ -2615,6 +2941,7 @@
          "matrix":          test_matrix();
          "ecc":             test_ecc();
          "ring":            test_ring();
