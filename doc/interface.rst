@@ -615,7 +615,8 @@ change all later frames see it.
    * - A DELETE and frames on its entry
      - Frames that see the deletion get MISS, or the result of another way
        that holds the address. Earlier frames finish normally.
-   * - A rekey and a pending promotion of the same entry
+   * - A rekey and a promotion of the same entry whose probe has not been
+       issued
      - The promotion is checked against the entry as the rekey left it. If
        the rekey gave the NEW slot another key ID, the promotion is
        discarded. If the rekey rewrote the current slot, the NEW slot became
