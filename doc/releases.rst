@@ -241,7 +241,8 @@ the bank, the lookup/replay partition and the top, and +60.8 ps in the
 flat timing (release 1.1: +56.2, +49.7, +66.5 and +42.0 ps); the grade's
 are +35.5, +58.2, +49.9 and +34.5 ps (release 1.1: +30.1, +35.6, +32.0 and
 +30.1 ps). Hold keeps at least +2.7 ps at every level and +5.1 ps in the
-flat timing. The worst optimism of a timing model is 1.0 ps in both
+flat timing, which timed the base revision and the grade only; the ECO
+revision was not timed flat in release 1.2. The worst optimism of a timing model is 1.0 ps in both
 revisions and 1.7 ps in the grade, against 2 ps, at three slew and load
 points in both modes.
 

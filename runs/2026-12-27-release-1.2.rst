@@ -11,8 +11,10 @@ the locked limits beside the checkout, so that sign-off's lock check ran.
 The sign-off run started at 09:26 on 2026-12-27 and ended at 12:19
 (10,364 s), the hand-off run ended at 13:02 (2,545 s), both with exit
 status 0. Beside them ran, on the development build, the DRC seeds of the
-partitions, a flat timing of both revisions and of the grade, and the
-pictures of the top.
+partitions and the pictures of the top. The flat timing of this run is that
+of ``make flat-timing`` and ``make GRADE=g1300 flat-timing``, which time the
+base revision and the grade; the ECO revision was not timed flat in release
+1.2.
 
 1. Verdicts
 -----------
@@ -49,7 +51,7 @@ hand-off          pass                  29 files of each revision and of
 The hold slack at FF is the level's worst, in its own sign-off; the
 partitions count their inputs at the budgets of the Puku-KC Specification,
 section 9.6, and the flat timing, which joins the levels, keeps +5.1 ps in
-both revisions and in the grade.
+the base revision and in the grade.
 
 2. Same files as the development build
 --------------------------------------
