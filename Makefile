@@ -72,12 +72,12 @@ CORNERS     := slow typical fast
 
 # Files of other levels that a stage reads: the lookup/replay floorplan lines
 # its pins up with the bank's, and the top places the partitions' abstracts
-# and times them by their views. A grade's top takes its pins from a list
-# written from the release's top floorplan, which a rule of the release
-# builds.
+# and times them by their views. The top takes its pins from the committed
+# list of release 1.2's, and a grade's top from a list written from the
+# release's top floorplan, which a rule of the release builds.
 kc_lookup_floorplan_reads = $(BUILD)/kc_bank/floorplan.def
 kc_slice_floorplan_reads  = $(foreach block,$(kc_slice_BOXES),$(BUILD)/$(block)/$(block).lef) \
-                            $(if $(GRADE),$(BUILD)/kc_slice/release.pins)
+                            $(if $(GRADE),$(BUILD)/kc_slice/release.pins,flow/kc_slice/top.pins)
 kc_slice_stage_reads      = $(foreach block,$(kc_slice_BOXES),$(foreach corner,$(CORNERS),$(BUILD)/$(block)/$(block)_$(corner).lib))
 stage_reads  = $($(1)_$(2)_reads) $($(1)_stage_reads)
 stage_needs  = $(patsubst %.def,%.odb,$(call stage_reads,$(1),$(2)))

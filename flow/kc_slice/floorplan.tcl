@@ -257,17 +257,25 @@ set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {$die_height / 2 - 
   -pin_names $lookup_pins
 set_io_pin_constraint -group -order -pin_names $lookup_pins
 
-# A speed grade puts every signal pin where the release's floorplan has it,
-# so that the chip routes to either grade alike. The list of those pins is
-# written from the release's floorplan database (release_pins.tcl), and
-# make passes its path.
+# The top keeps the signal pins of release 1.2, so that the chip routes to
+# every release alike, and a speed grade puts every signal pin where the
+# release's floorplan has it. Both lists are written from a floorplan
+# database by release_pins.tcl: the grade's by make, from the release's
+# floorplan, and the top's once, from release 1.2's, and committed.
+set pin_list ""
 if {[info exists ::level_release_pins] && $::level_release_pins} {
   if {![info exists ::env(RELEASE_PINS)] || $::env(RELEASE_PINS) eq ""} {
     error "floorplan: the grade's top needs RELEASE_PINS, the release's pin list"
   }
-  set in [open $::env(RELEASE_PINS)]
+  set pin_list $::env(RELEASE_PINS)
+} elseif {[info exists ::level_pin_list]} {
+  set pin_list $::level_pin_list
+}
+if {$pin_list ne ""} {
+  set in [open $pin_list]
   set copied 0
   foreach line [split [string trim [read $in]] "\n"] {
+    if {[string match "#*" $line]} continue
     lassign $line name layer x y width height
     place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
     incr copied
@@ -275,7 +283,7 @@ if {[info exists ::level_release_pins] && $::level_release_pins} {
   close $in
   set signals [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
   if {$copied != $signals} {
-    error "floorplan: $copied pins in $::env(RELEASE_PINS), $signals signal ports here"
+    error "floorplan: $copied pins in $pin_list, $signals signal ports here"
   }
 } else {
   place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks -corner_avoidance 2.0

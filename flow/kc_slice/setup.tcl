@@ -48,6 +48,9 @@ set ::level_pins {
   top    {scan_en test_mode scan_in* scan_out*}
 }
 
+# signal pins as release 1.2 placed them
+set ::level_pin_list flow/kc_slice/top.pins
+
 # power grid: strap width and pitch of each net, um
 # M7 straps cross the partitions and land on their M6 pins. The channel
 # cells hang on thin M1 and M2 rails, so each net has an M7 strap every
