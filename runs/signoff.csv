@@ -69,63 +69,63 @@ kc_lookup-g1300,setup_slack_ns,0.058157,make signoff of b939721
 kc_lookup-g1300,synth_cells,5218,make signoff of b939721
 kc_lookup-g1300,timed_endpoints,10074,make signoff of b939721
 kc_lookup-g1300,wire_length_um,48291.7,make signoff of b939721
-kc_slice,bench_latency_cycles,12,sign-off on the development build of f2a5c8e
-kc_slice,bench_lookups_per_kcycle,1000,sign-off on the development build of f2a5c8e
-kc_slice,cell_area_um2,1205.52,sign-off on the development build of f2a5c8e
-kc_slice,core_area_um2,28458.3,sign-off on the development build of f2a5c8e
-kc_slice,die_area_um2,28458.3,sign-off on the development build of f2a5c8e
-kc_slice,excepted_endpoints,592,sign-off on the development build of f2a5c8e
-kc_slice,exceptions,14,sign-off on the development build of f2a5c8e
-kc_slice,hold_slack_ns,0.004481,sign-off on the development build of f2a5c8e
-kc_slice,max_delays_ns,0.8333,sign-off on the development build of f2a5c8e
-kc_slice,period_ns,0.8333,sign-off on the development build of f2a5c8e
-kc_slice,power_mw,83.8792,sign-off on the development build of f2a5c8e
-kc_slice,setup_slack_ns,0.086311,sign-off on the development build of f2a5c8e
-kc_slice,synth_cells,4788,sign-off on the development build of f2a5c8e
-kc_slice,timed_endpoints,8878,sign-off on the development build of f2a5c8e
-kc_slice,wire_length_um,114087,sign-off on the development build of f2a5c8e
-kc_slice-eco12,bench_latency_cycles,12,sign-off on the development build of f2a5c8e
-kc_slice-eco12,bench_lookups_per_kcycle,1000,sign-off on the development build of f2a5c8e
-kc_slice-eco12,cell_area_um2,1211.16,sign-off on the development build of f2a5c8e
-kc_slice-eco12,core_area_um2,28458.3,sign-off on the development build of f2a5c8e
-kc_slice-eco12,die_area_um2,28458.3,sign-off on the development build of f2a5c8e
-kc_slice-eco12,excepted_endpoints,602,sign-off on the development build of f2a5c8e
-kc_slice-eco12,exceptions,14,sign-off on the development build of f2a5c8e
-kc_slice-eco12,hold_slack_ns,0.004102,sign-off on the development build of f2a5c8e
-kc_slice-eco12,max_delays_ns,0.8333,sign-off on the development build of f2a5c8e
-kc_slice-eco12,period_ns,0.8333,sign-off on the development build of f2a5c8e
-kc_slice-eco12,power_mw,83.8953,sign-off on the development build of f2a5c8e
-kc_slice-eco12,setup_slack_ns,0.086363,sign-off on the development build of f2a5c8e
-kc_slice-eco12,synth_cells,4782,sign-off on the development build of f2a5c8e
-kc_slice-eco12,timed_endpoints,8903,sign-off on the development build of f2a5c8e
-kc_slice-eco12,wire_length_um,114942,sign-off on the development build of f2a5c8e
-kc_slice-eco2,bench_latency_cycles,12,sign-off on the development build of f2a5c8e
-kc_slice-eco2,bench_lookups_per_kcycle,1000,sign-off on the development build of f2a5c8e
-kc_slice-eco2,cell_area_um2,1211.16,sign-off on the development build of f2a5c8e
-kc_slice-eco2,core_area_um2,28458.3,sign-off on the development build of f2a5c8e
-kc_slice-eco2,die_area_um2,28458.3,sign-off on the development build of f2a5c8e
-kc_slice-eco2,excepted_endpoints,602,sign-off on the development build of f2a5c8e
-kc_slice-eco2,exceptions,14,sign-off on the development build of f2a5c8e
-kc_slice-eco2,hold_slack_ns,0.004102,sign-off on the development build of f2a5c8e
-kc_slice-eco2,max_delays_ns,0.8333,sign-off on the development build of f2a5c8e
-kc_slice-eco2,period_ns,0.8333,sign-off on the development build of f2a5c8e
-kc_slice-eco2,power_mw,83.8892,sign-off on the development build of f2a5c8e
-kc_slice-eco2,setup_slack_ns,0.086363,sign-off on the development build of f2a5c8e
-kc_slice-eco2,synth_cells,4782,sign-off on the development build of f2a5c8e
-kc_slice-eco2,timed_endpoints,8895,sign-off on the development build of f2a5c8e
-kc_slice-eco2,wire_length_um,114942,sign-off on the development build of f2a5c8e
-kc_slice-g1300,bench_latency_cycles,12,sign-off on the development build of f2a5c8e
-kc_slice-g1300,bench_lookups_per_kcycle,1000,sign-off on the development build of f2a5c8e
-kc_slice-g1300,cell_area_um2,1189.33,sign-off on the development build of f2a5c8e
-kc_slice-g1300,core_area_um2,28458.3,sign-off on the development build of f2a5c8e
-kc_slice-g1300,die_area_um2,28458.3,sign-off on the development build of f2a5c8e
-kc_slice-g1300,excepted_endpoints,592,sign-off on the development build of f2a5c8e
-kc_slice-g1300,exceptions,14,sign-off on the development build of f2a5c8e
-kc_slice-g1300,hold_slack_ns,0.005618,sign-off on the development build of f2a5c8e
-kc_slice-g1300,max_delays_ns,0.7692,sign-off on the development build of f2a5c8e
-kc_slice-g1300,period_ns,0.7692,sign-off on the development build of f2a5c8e
-kc_slice-g1300,power_mw,84.7611,sign-off on the development build of f2a5c8e
-kc_slice-g1300,setup_slack_ns,0.043951,sign-off on the development build of f2a5c8e
-kc_slice-g1300,synth_cells,4796,sign-off on the development build of f2a5c8e
-kc_slice-g1300,timed_endpoints,8878,sign-off on the development build of f2a5c8e
-kc_slice-g1300,wire_length_um,117361,sign-off on the development build of f2a5c8e
+kc_slice,bench_latency_cycles,12,sign-off on the development build of 4926c73
+kc_slice,bench_lookups_per_kcycle,1000,sign-off on the development build of 4926c73
+kc_slice,cell_area_um2,1178.9,sign-off on the development build of 4926c73
+kc_slice,core_area_um2,28458.3,sign-off on the development build of 4926c73
+kc_slice,die_area_um2,28458.3,sign-off on the development build of 4926c73
+kc_slice,excepted_endpoints,592,sign-off on the development build of 4926c73
+kc_slice,exceptions,14,sign-off on the development build of 4926c73
+kc_slice,hold_slack_ns,0.003092,sign-off on the development build of 4926c73
+kc_slice,max_delays_ns,0.8333,sign-off on the development build of 4926c73
+kc_slice,period_ns,0.8333,sign-off on the development build of 4926c73
+kc_slice,power_mw,83.6497,sign-off on the development build of 4926c73
+kc_slice,setup_slack_ns,0.051658,sign-off on the development build of 4926c73
+kc_slice,synth_cells,4788,sign-off on the development build of 4926c73
+kc_slice,timed_endpoints,8878,sign-off on the development build of 4926c73
+kc_slice,wire_length_um,113191,sign-off on the development build of 4926c73
+kc_slice-eco12,bench_latency_cycles,12,sign-off on the development build of 4926c73
+kc_slice-eco12,bench_lookups_per_kcycle,1000,sign-off on the development build of 4926c73
+kc_slice-eco12,cell_area_um2,1184.54,sign-off on the development build of 4926c73
+kc_slice-eco12,core_area_um2,28458.3,sign-off on the development build of 4926c73
+kc_slice-eco12,die_area_um2,28458.3,sign-off on the development build of 4926c73
+kc_slice-eco12,excepted_endpoints,602,sign-off on the development build of 4926c73
+kc_slice-eco12,exceptions,14,sign-off on the development build of 4926c73
+kc_slice-eco12,hold_slack_ns,0.003283,sign-off on the development build of 4926c73
+kc_slice-eco12,max_delays_ns,0.8333,sign-off on the development build of 4926c73
+kc_slice-eco12,period_ns,0.8333,sign-off on the development build of 4926c73
+kc_slice-eco12,power_mw,83.669,sign-off on the development build of 4926c73
+kc_slice-eco12,setup_slack_ns,0.05163,sign-off on the development build of 4926c73
+kc_slice-eco12,synth_cells,4782,sign-off on the development build of 4926c73
+kc_slice-eco12,timed_endpoints,8903,sign-off on the development build of 4926c73
+kc_slice-eco12,wire_length_um,114424,sign-off on the development build of 4926c73
+kc_slice-eco2,bench_latency_cycles,12,sign-off on the development build of 4926c73
+kc_slice-eco2,bench_lookups_per_kcycle,1000,sign-off on the development build of 4926c73
+kc_slice-eco2,cell_area_um2,1184.54,sign-off on the development build of 4926c73
+kc_slice-eco2,core_area_um2,28458.3,sign-off on the development build of 4926c73
+kc_slice-eco2,die_area_um2,28458.3,sign-off on the development build of 4926c73
+kc_slice-eco2,excepted_endpoints,602,sign-off on the development build of 4926c73
+kc_slice-eco2,exceptions,14,sign-off on the development build of 4926c73
+kc_slice-eco2,hold_slack_ns,0.003283,sign-off on the development build of 4926c73
+kc_slice-eco2,max_delays_ns,0.8333,sign-off on the development build of 4926c73
+kc_slice-eco2,period_ns,0.8333,sign-off on the development build of 4926c73
+kc_slice-eco2,power_mw,83.663,sign-off on the development build of 4926c73
+kc_slice-eco2,setup_slack_ns,0.05163,sign-off on the development build of 4926c73
+kc_slice-eco2,synth_cells,4782,sign-off on the development build of 4926c73
+kc_slice-eco2,timed_endpoints,8895,sign-off on the development build of 4926c73
+kc_slice-eco2,wire_length_um,114424,sign-off on the development build of 4926c73
+kc_slice-g1300,bench_latency_cycles,12,sign-off on the development build of 4926c73
+kc_slice-g1300,bench_lookups_per_kcycle,1000,sign-off on the development build of 4926c73
+kc_slice-g1300,cell_area_um2,1176.43,sign-off on the development build of 4926c73
+kc_slice-g1300,core_area_um2,28458.3,sign-off on the development build of 4926c73
+kc_slice-g1300,die_area_um2,28458.3,sign-off on the development build of 4926c73
+kc_slice-g1300,excepted_endpoints,592,sign-off on the development build of 4926c73
+kc_slice-g1300,exceptions,14,sign-off on the development build of 4926c73
+kc_slice-g1300,hold_slack_ns,0.00264,sign-off on the development build of 4926c73
+kc_slice-g1300,max_delays_ns,0.7692,sign-off on the development build of 4926c73
+kc_slice-g1300,period_ns,0.7692,sign-off on the development build of 4926c73
+kc_slice-g1300,power_mw,84.923,sign-off on the development build of 4926c73
+kc_slice-g1300,setup_slack_ns,0.064491,sign-off on the development build of 4926c73
+kc_slice-g1300,synth_cells,4796,sign-off on the development build of 4926c73
+kc_slice-g1300,timed_endpoints,8878,sign-off on the development build of 4926c73
+kc_slice-g1300,wire_length_um,117274,sign-off on the development build of 4926c73
