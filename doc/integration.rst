@@ -16,11 +16,11 @@ implementation in the Puku-KC Specification.
 The slice routes signals on M1 to M7 and uses M8 and M9 for its power grid
 alone. The chip routes no signal across the slice.
 
-The figures in these notes are those of the final layouts of release 1.2.
-They were measured on the development build of commit 1b29473, by the
-sign-off run of each level and configuration, and by ``make handoff``,
-``make model-check`` and ``make flat-timing``. A figure that was not
-measured again names the release that it comes from.
+The figures in these notes are those of the final layouts of release 1.3.
+They were measured in the release run of commit e130e05, by the sign-off
+run of each level and configuration, and by ``make handoff``, ``make
+model-check`` and ``make flat-timing``. A figure that was not measured again
+names the release that it comes from.
 
 =================
 2. Hand-off Views
@@ -63,9 +63,9 @@ a session with only its own corner loaded, from a copy of the functional
 constraints without driving cells, so that the chip's own drivers are not
 counted twice. From release 1.2 the clock-to-output and output transition
 tables of every model are set to the sign-off timer's timing of the routed
-layout at loads from 0 to 184 fF. Every model of release 1.2 agrees with the
-layout that it was written from within 1.0 ps at every port, corner, mode
-and slew and load point of both revisions, and within 1.7 ps in the
+layout at loads from 0 to 184 fF. Every model of release 1.3 agrees with the
+layout that it was written from within 0.8 ps at every port, corner, mode
+and slew and load point of both revisions, and within 1.5 ps in the
 1.3 GHz grade, pessimism aside (Puku-KC Specification, section 9.5).
 
 The slice's timing model holds its clock-to-output delays without the 5%
@@ -99,8 +99,8 @@ The chip must apply the following constraints in its functional mode, where
 ::
 
     set_case_analysis 0 [get_pins {u_slice/scan_en u_slice/test_mode}]
-    set_max_delay -ignore_clock_latency 618 -to [get_pins u_slice/rst_n]
-    set_max_delay -ignore_clock_latency 771 -to [get_pins u_slice/ring_rst_n]
+    set_max_delay -ignore_clock_latency 623 -to [get_pins u_slice/rst_n]
+    set_max_delay -ignore_clock_latency 763 -to [get_pins u_slice/ring_rst_n]
     set_false_path -hold -to [get_pins {u_slice/rst_n u_slice/ring_rst_n}]
 
 With the case analysis, no path between ``clk`` and ``ring_clk`` remains at
@@ -112,20 +112,21 @@ as a synchronous input whose setup requirement counts the slice's clock
 latency to the synchroniser as credit, and the timer subtracts that
 requirement from a bound that ends at the model's pin. Each bound is
 833.3 ps less the difference that the model check reports for the pin
-under the slice's own bound at the low point, rounded down: 214.7 ps for
-``rst_n`` and 62.3 ps for ``ring_rst_n`` at the slow corner of release 1.2,
-the larger of the two revisions, where it is largest. Release 1.1 took
-202.1 ps and 58.1 ps, and bounds of 631 and 775 ps. The chip's reset paths
-then keep 396 ps to ``rst_n`` and 392 ps to ``ring_rst_n`` at the slow
-corner, as in the layout. In release 1.1, without a bound, the model would
-have accepted ``rst_n`` up to 177 ps later than the slice allows; that
-figure was not measured again for release 1.2. With the bounds lifted on
-both sides, the model is 5.1 ps (``rst_n``) and 6.1 ps (``ring_rst_n``)
-pessimistic against the layout. The difference grows with the slew at the
-pins, to 242.9 ps and 87.7 ps at the high point; the bounds hold for a
-reset that arrives with an ideal slew. In the 1.3 GHz grade the same
-derivation gives 769.2 ps less 247.4 ps and 64.5 ps, bounds of 521 ps
-(``rst_n``) and 704 ps (``ring_rst_n``).
+under the slice's own bound at the low point, rounded down: 210.3 ps for
+``rst_n`` and 69.9 ps for ``ring_rst_n`` at the slow corner of release 1.3,
+the larger of the two revisions, where it is largest. Release 1.2 took
+214.7 ps and 62.3 ps, and bounds of 618 and 771 ps, on the same pins and a
+top laid out before the install-engine repair. The chip's reset paths then
+keep 483 ps to ``rst_n`` and 470 ps to ``ring_rst_n`` at the slow corner,
+as in the layout. In release 1.1, without a bound, the model would have
+accepted ``rst_n`` up to 177 ps later than the slice allows; that figure
+was not measured again. With the bounds lifted on both sides, the model is
+5.6 ps pessimistic (``rst_n``) and 0.1 ps optimistic (``ring_rst_n``)
+against the layout. The difference grows with the slew at the pins, to
+236.9 ps and 97.6 ps at the high point; the bounds hold for a reset that
+arrives with an ideal slew. In the 1.3 GHz grade the same derivation gives
+769.2 ps less 210.5 ps and 68.8 ps, bounds of 558 ps (``rst_n``) and 700 ps
+(``ring_rst_n``).
 
 The kit has one set of extraction rules, so the three SPEF files of a level
 hold the same parasitics. For flat timing the three netlists are read and
@@ -138,7 +139,7 @@ crosses a partition edge, and a driver in a partition sees no wire at all.
 such net as one network that holds the wire of each level on it, joined at
 the partition pin (``scripts/join_spef.py``), and read it last. Coupling
 capacitance is grounded at full value, as the timer does for every other
-net. All 1,435 nets of the base revision are joined, and their capacitance
+net. All 1,434 nets of the base revision are joined, and their capacitance
 matches the sum of the levels' files within 0.1%.
 
 The SDC files are the slice's constraints as the timer holds them in each
@@ -228,23 +229,23 @@ information.
 ==================================  ===============  ========  =========  ========
 Registers                           Limit            Slow      Typical    Fast
 ==================================  ===============  ========  =========  ========
-slice registers, mean insertion                      268.1 ps  190.5 ps   147.7 ps
+slice registers, mean insertion                      262.8 ps  187.9 ps   146.7 ps
 delay of clk
-lookup port registers, largest      5% of the        3.0 ps    3.5 ps     3.4 ps
-offset from that mean               period, 41.7 ps
-every register on a clk port        5% of the        3.2 ps    6.3 ps     8.5 ps
+every register on a clk port        5% of the        5.7 ps    4.8 ps     4.8 ps
 path, largest offset from that      period, 41.7 ps
 mean
-slice registers, mean insertion                      101.7 ps  72.5 ps    56.7 ps
+slice registers, mean insertion                      102.6 ps  73.3 ps    57.1 ps
 delay of ring_clk
 ==================================  ===============  ========  =========  ========
 
 The timing models carry the same trees as clock tree paths from the clock
 ports. With the flat timing of all levels, the base revision meets setup
 and hold in both modes at the slow and the fast corner, port paths
-included. The least margins are 60.8 ps of setup at the slow corner and
-5.1 ps of hold at the fast corner, both inside the lookup/replay
-partition.
+included. The least margins are 51.5 ps of setup at the slow corner, in
+the top's install engine, and 3.7 ps of hold at the fast corner, from
+``lkp_req_tag[3]`` to its port register with the input's minimum delay of
+0 ps. The ECO revision and ECO 2 alone keep 51.4 ps of setup and 3.9 ps
+of hold, on the same paths.
 
 =========
 5. Resets
@@ -316,10 +317,10 @@ states at the workload and the specified figure on top of it.
 ==================================  ===============  ===============
 Part                                Specified basis  Partition basis
 ==================================  ===============  ===============
-slice in all                        83.5 mW          215.9 mW
+slice in all                        83.3 mW          215.8 mW
 four key banks                      74.2 mW          206.7 mW
 lookup/replay partition             4.4 mW           4.4 mW
-top cells and clock tree            4.8 mW           4.8 mW
+top cells and clock tree            4.6 mW           4.6 mW
 ==================================  ===============  ===============
 
 A bank draws 2.6 mW in its cells on both bases, 16.0 mW in its six macros on
@@ -327,7 +328,7 @@ the specified basis, and 33.1 mW more on the partition basis. The slice's
 own sign-off counts each bank at 18.6 mW and the lookup/replay partition at
 4.6 mW, so the slice is signed off on the specified basis. Those are the
 figures of the partitions' release 1.1 runs, 0.3 mW more in all than those
-of release 1.2, so the slice's sign-off states 83.8 mW. Only the top's
+of release 1.3, so the slice's sign-off states 83.6 mW. Only the top's
 cells are simulated at the slice, and without cell delays, so glitch power
 is left out.
 
@@ -383,8 +384,8 @@ the base revision, from the grade's own final layouts. Its timing models
 state the grade's arcs and must not be mixed with the release's.
 
 The figures of the grade that differ from sections 4 to 7 are given in the
-following table. They come from the grade's sign-off runs and own checks on
-the same development build as the release's (section 1), at the slow corner
+following table. They come from the grade's sign-off runs and own checks in
+the same release run as the release's (section 1), at the slow corner
 unless a corner is named.
 
 =============================================  ===============  ===============
@@ -395,15 +396,15 @@ Figure                                         Release          1.3 GHz grade
 ``lkp_req_*`` and ``lkp_rsp_*``, inside        268.3 ps         244.2 ps
 ``scan_*`` and ``scan_en``, functional,        208.3 ps         192.3 ps
 outside (chains 0 to 25)
-slice registers, mean insertion delay of       268.1 ps         311.7 ps
-``clk``, slow / typical / fast                 190.5 ps         222.2 ps
-                                               147.7 ps         172.6 ps
-lookup port registers, largest offset          3.0 ps of        6.8 ps of
-from that mean, slow                           41.7 ps          38.4 ps
+slice registers, mean insertion delay of       262.8 ps         266.4 ps
+``clk``, slow / typical / fast                 187.9 ps         192.0 ps
+                                               146.7 ps         151.0 ps
+every register on a ``clk`` port path,         5.7 ps of        7.4 ps of
+largest offset from that mean, slow            41.7 ps          38.4 ps
 ``rst_n`` minimum in ``clk`` cycles            20               21
 ``ring_rst_n`` minimum in ``clk`` cycles       15               16
-flat timing, least setup / hold margin         60.8 / 5.1 ps    34.5 / 5.1 ps
-timing model optimism, worst                   1.0 ps           1.7 ps
+flat timing, least setup / hold margin         51.5 / 3.7 ps    34.5 / 3.3 ps
+timing model optimism, worst                   0.8 ps           1.5 ps
 static drop, bank / lookup/replay / top        0.26% / 0.11% /  0.29% / 0.12% /
 grid, partition basis                          1.89%            1.90%
 =============================================  ===============  ===============
@@ -412,4 +413,4 @@ The ring, the scan shift, the reset bounds of one ``clk`` period and the
 power assumptions are otherwise those of the release, with the bounds at
 769.2 ps. The grade's top takes a bank at 18.7 mW and the lookup/replay
 partition at 4.9 mW, as their own runs at 1.3 GHz measured them in release
-1.1. In release 1.2 those runs measure 18.7 mW and 4.8 mW.
+1.1. In release 1.3 those runs measure 18.7 mW and 4.7 mW.

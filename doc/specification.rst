@@ -730,9 +730,9 @@ configuration gives each bank 18.6 mW, which is the specified 16 mW of its
 macros and the 2.6 mW of its cells from the bank's own run, and the
 lookup/replay partition its own run's 4.6 mW, so the top is signed off on
 the specified basis. The top's configuration keeps release 1.0.1's
-partition figures, which exceed release 1.2's (2.56 mW of bank cells and
+partition figures, which exceed release 1.3's (2.56 mW of bank cells and
 4.43 mW in the lookup/replay partition) by 0.3 mW in all. The figures of
-the sign-off run of release 1.2 are given in the following table.
+the sign-off run of release 1.3 are given in the following table.
 
 ==================  =================  ==========  ===========  ================
 Level               Sign-off basis     Power       Drop         Drop, specified
@@ -740,7 +740,7 @@ Level               Sign-off basis     Power       Drop         Drop, specified
 ==================  =================  ==========  ===========  ================
 kc_bank             partition          51.7 mW     0.26%        at most 0.26%
 kc_lookup           cells only         4.4 mW      0.11%        0.11%
-kc_slice top grid   specified          83.8 mW     1.89%        1.89%
+kc_slice top grid   specified          83.6 mW     1.89%        1.89%
 ==================  =================  ==========  ===========  ================
 
 A bank's 51.7 mW holds 2.6 mW of cells, 33.1 mW that the macros' views
@@ -749,9 +749,9 @@ is at most its sign-off drop, because the grid is a resistive network fed
 at fixed voltages, in which the drop at every node grows with every load
 current, and no current on the specified basis exceeds its current on the
 partition basis. The lookup/replay partition has no macro, so both bases
-are the same there. The slice draws 83.8 mW on the specified basis and
-215.9 mW with every bank on the partition basis (4 x 51.7 mW, 4.4 mW and
-4.8 mW of top cells). The drops of a bank and of the top grid add to at most
+are the same there. The slice draws 83.6 mW on the specified basis and
+215.8 mW with every bank on the partition basis (4 x 51.7 mW, 4.4 mW and
+4.6 mW of top cells). The drops of a bank and of the top grid add to at most
 2.15% against the 3% limit, each within its share. Release 1.0.1 gave
 0.37% in a bank, 0.12% in the lookup/replay partition and 2.26% in all.
 
@@ -1032,10 +1032,10 @@ indexes and their rise with the clock slew. The setup and hold tables of
 the inputs stay as the router wrote them. A view written without extracted
 wires (``VIEW_STAGE=place``) keeps the router's tables.
 
-The worst differences of the release 1.2 models, set in this way, are given
+The worst differences of the release 1.3 models, set in this way, are given
 in the following table, measured by ``make model-check`` and
-``make GRADE=g1300 model-check`` on the development build of commit 1b29473,
-whose final layouts are those of release 1.2. Every figure of every model
+``make GRADE=g1300 model-check`` in the release run of commit e130e05.
+Every figure of every model
 stays within the 2 ps tolerance at every corner, mode and point, and the
 check passes for both revisions and the grade.
 
@@ -1046,18 +1046,20 @@ Revision  Model      Setup  Hold   Clock to        Clock to
 ========  =========  =====  =====  ==============  ==============
 base      kc_bank    +0.2   +0.3   +0.5            +0.8
 base      kc_lookup  +0.2   +0.3   +0.2            +0.0
-base      kc_slice   +1.0   +0.3   +0.5            +0.9
+base      kc_slice   +0.7   +0.3   +0.5            +0.4
 eco       kc_bank    +0.2   +0.3   +0.5            +0.8
-eco       kc_slice   +1.0   +0.3   +0.5            +0.9
+eco       kc_slice   +0.7   +0.3   +0.5            +0.4
 g1300     kc_bank    +0.2   +0.4   +0.6            +0.7
 g1300     kc_lookup  +0.2   +0.3   +0.3            +0.1
-g1300     kc_slice   +1.7   +0.3   +0.3            +1.6
+g1300     kc_slice   +1.5   +0.3   +0.3            +1.4
 ========  =========  =====  =====  ==============  ==============
 
-The largest figures are the setup requirement of ``scan_in[20]`` in the
-slice model of both revisions (+1.0 ps, typical and fast corners) and of
-``scan_in[17]`` in the grade's (+1.7 ps, low point, slow corner), both of
-them input arcs that the router's tables hold as it wrote them.
+The largest figures are the early clock-to-output of ``res_counter[77]``
+in the bank model (+0.8 ps, high point, fast corner), the setup requirement
+of ``scan_in[20]`` in the slice model of both revisions (+0.7 ps, high
+point, slow corner) and of ``scan_in[16]`` in the grade's (+1.5 ps, low
+point, slow corner). The setup requirements are input arcs that the
+router's tables hold as it wrote them.
 
 The slice's reset pins are compared with the slice's own bound lifted on
 both sides. Under that bound the model's setup slack at the slow corner
@@ -1065,10 +1067,10 @@ exceeded the layout's in release 1.1 by 202.1 ps (``rst_n``) and 58.1 ps
 (``ring_rst_n``) at the low point, 222.9 ps and 77.2 ps at the middle
 point, and 232.1 ps and 85.8 ps at the high point; the grade's figures
 were 224.9 ps and 66.9 ps at the low point and 254.3 ps and 95.2 ps at the
-high point. In release 1.2 they are 214.7 ps and 62.3 ps at the low point,
-234.1 ps and 79.1 ps at the middle point and 242.9 ps and 87.7 ps at the
-high point (the larger of the two revisions), and 247.4 ps and 64.5 ps at
-the low point and 274.4 ps and 92.7 ps at the high point in the grade. The reset
+high point. In release 1.3 they are 210.3 ps and 69.9 ps at the low point,
+228.1 ps and 88.8 ps at the middle point and 236.9 ps and 97.6 ps at the
+high point (the larger of the two revisions), and 210.5 ps and 68.8 ps at
+the low point and 237.9 ps and 97.5 ps at the high point in the grade. The reset
 bounds of the Puku-KC Integration Notes, section 2, are derived from the
 figures at an ideal slew, which is the low point.
 
@@ -1148,7 +1150,9 @@ S       25 ps      the most by which a bank's mean register arrival may lie
                    from the lookup/replay partition's, at either corner and
                    in either mode, which the flat timing checks. The levels'
                    means lay 22.2 ps apart at FF in release 1.1 and 11.9 ps
-                   in its 1.3 GHz grade.
+                   in its 1.3 GHz grade. In release 1.3 they lie 24.9 ps
+                   apart at SS and 20.6 ps at FF (24.7 ps and 20.5 ps in the
+                   ECO revision, 4.6 ps and 6.0 ps in the grade).
 G - S   15 ps      the minimum input delay of every partition input from
                    another level's register
 ======  =========  ===========================================================
