@@ -33,6 +33,9 @@ Release  Commit    Sign-off run          Run records
                                          recovery, runs to the final layout;
                                          Timing views and the release 1.2
                                          tops
+1.3      e130e05   ``make signoff`` and  Release 1.3, the install engine
+                   ``make handoff`` of   repair and the flat timing of the
+                   e130e05               ECO revision
 =======  ========  ====================  ==========================================
 
 ==============
@@ -269,5 +272,84 @@ The following stays open at release 1.2:
 
 Release 1.1 is built again from its own commit, whose records and
 ``runs/signoff.csv`` are its own: ``git checkout 46d6541``, then
+``make THREADS=10 signoff`` and ``make THREADS=10 handoff`` in an empty
+build folder, with the locked limits beside the checkout.
+
+================
+6. Release 1.3
+================
+
+Release 1.3 repairs the install engine. A promotion that the engine had
+taken from its queue waited for an idle lookup cycle for its probe, and no
+command could start in that time, so at full lookup rate every command,
+DISABLE included, got no status until idle cycles came, and a rekey written
+behind the promotion was carried out after it. The release changes the
+following:
+
+* The install engine: a request leaves the promotion queue when its probe
+  is issued, and a command that arrives before that takes the engine back
+  (Puku-KC Interface, sections 6.3, 9 and 11; Puku-KC Specification, section
+  3.1). ECO 2's RTL patch is regenerated on the new file.
+* The testbench: the rekey run adds a promotion held at full lookup rate,
+  commands and DISABLE that must complete past it, and a rekey that must go
+  before it. The reference model drains no promotion while a command waits,
+  and the ECO bench patches are regenerated.
+* The message model: a promotion leaves the queue when its probe is issued,
+  and a waiting command takes the engine first.
+* The layouts: every top is laid out again from synthesis, the base top and
+  the grade's top by their flows, and ECO 2 on the new base top by its
+  script, with the base banks and with the ECO 1 banks. The top places
+  every signal pin where release 1.2 had it, from a list written from that
+  release's top floorplan (``flow/kc_slice/top.pins``). The partitions and
+  the ECO 1 bank are built again from the inputs of release 1.2, and their
+  sign-off figures are those of release 1.2.
+* Checks: the flat timing of the ECO revision and of ECO 2 alone, in both
+  modes at both corners, with two bad cases each (``make flat-timing-eco``).
+* Documents: the idle cycles of INSERT and DELETE, the refusal window of a
+  CMD write after a ring reset in test mode, and the sweep and earliest
+  ENABLE after a core reset in test mode.
+
+One ``make THREADS=12 signoff`` and one ``make THREADS=12 handoff`` from a
+clean checkout of commit e130e05, with an empty build folder and the
+locked limits beside the checkout, gave SIGNOFF PASS at ``kc_bank`` (29
+checks), ``kc_lookup`` (28), ``kc_slice`` (30), ``kc_bank-eco1`` (30),
+``kc_slice-eco12`` (31), ``kc_slice-eco2`` (31), ``kc_bank-g1300`` (29),
+``kc_lookup-g1300`` (28) and ``kc_slice-g1300`` (30) in the one run, and
+the project's own checks of the release and of the grade, the flat timing
+of the ECO revision and of ECO 2 alone among them, and the hand-off's model
+checks passed (run record Release 1.3, the install engine repair and the
+flat timing of the ECO revision). The worst setup slack of the top is
++51.7 ps (+51.6 ps in the ECO revision) and +51.5 ps in the flat timing
+(+51.4 ps in the ECO revision), and the grade's top keeps +64.5 ps and
++34.5 ps in its flat timing. Hold keeps at least +2.6 ps at every level,
++3.7 ps in the flat timing and +3.9 ps in that of the ECO revision. The
+worst optimism of a timing model is 0.8 ps in both revisions and 1.5 ps in
+the grade. The chip's reset bounds become 623 ps for ``rst_n`` and 763 ps
+for ``ring_rst_n``, and 558 ps and 700 ps in the grade (Puku-KC Integration
+Notes, section 2), and the slice's mean insertion delay of ``clk``, to
+which the chip clocks its interface registers, 262.8 ps at SS (266.4 ps in
+the grade).
+
+The following stays open at release 1.3:
+
+* The grade's top draws 84.92 mW at the workload against 84.90 mW in
+  release 1.1, by 0.02 mW in its own cells; the miss is listed in
+  ``signoff/pending``. The base top now draws less than in release 1.1
+  (83.65 against 83.80 mW).
+* The DRC windows of the four tops, which were laid out again, are those of
+  their sign-off runs only (55 of 246 at the base top, the ECO revision's
+  top and ECO 2 alone, and 56 of 246 at the grade's top).
+* A command written while a promotion's probe is in flight waits for that
+  promotion's write, so at full lookup rate it does not complete, as the
+  interface states; the testbench does not drive that case, never fills the
+  promotion queue, and does not time DISABLE's drain in its promotion cases.
+* The banks' mean clock arrival lies up to 24.9 ps from the lookup/replay
+  partition's at SS, within the 25 ps allowed for it by 0.1 ps.
+* Macro timing rests on typical-only views with a 10% derate, and power and
+  drop on the specified macro power and the views' power.
+* ECO 1 awaits the customer's security approval.
+
+Release 1.2 is built again from its own commit, whose records and
+``runs/signoff.csv`` are its own: ``git checkout b939721``, then
 ``make THREADS=10 signoff`` and ``make THREADS=10 handoff`` in an empty
 build folder, with the locked limits beside the checkout.

@@ -306,3 +306,35 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,instances,dens
 2026-12-27,kc_slice_eco12,drc_windows_10_seeds_185_of_253,,,,,0,,,,2026-12-27-drc-windows-1.2.rst
 2026-12-27,kc_slice_g1300,drc_windows_seed_0_54_of_259,,,,,0,,,,2026-12-27-drc-windows-1.2.rst
 2026-12-27,kc_slice_eco2,drc_windows_seed_0_57_of_253,,,,,0,,,,2026-12-27-drc-windows-1.2.rst
+2026-12-28,kc_slice,final_install_repair_pins_placed_324497b,84.7,0.0,5.4,0,0,1287.2,10924,0.115,2026-12-28-release-1.3.rst
+2026-12-28,kc_slice_eco12,final_install_repair_pins_placed_324497b,84.5,0.0,5.3,0,0,1292.8,10968,0.116,2026-12-28-release-1.3.rst
+2026-12-28,kc_slice_g1300,final_install_repair_pins_placed_324497b,27.4,0.0,5.5,0,0,1271.0,10848,0.114,2026-12-28-release-1.3.rst
+2026-12-28,all_levels,make_signoff_handoff_324497b_nine_pass_pins_moved,,,,,0,,,,2026-12-28-release-1.3.rst
+2026-12-28,kc_slice,final_release_1.2_pins_e130e05,49.4,0.0,3.9,0,0,1260.5,10782,0.113,2026-12-28-release-1.3.rst
+2026-12-28,kc_slice_eco12,final_release_1.2_pins_e130e05,49.4,0.0,3.9,0,0,1266.2,10826,0.113,2026-12-28-release-1.3.rst
+2026-12-28,kc_slice_eco2,final_release_1.2_pins_e130e05,49.4,0.0,3.9,0,0,1266.2,10826,0.113,2026-12-28-release-1.3.rst
+2026-12-28,kc_bank,release_1.3_signoff_e130e05,87.6,,2.7,0,0,845.2,5546,,2026-12-28-release-1.3.rst
+2026-12-28,kc_lookup,release_1.3_signoff_e130e05,68.9,,4.0,0,0,1225.6,7827,,2026-12-28-release-1.3.rst
+2026-12-28,kc_slice,release_1.3_signoff_e130e05,51.7,,3.1,0,0,1178.9,10777,,2026-12-28-release-1.3.rst
+2026-12-28,kc_bank_eco1,release_1.3_signoff_e130e05,84.7,,3.4,0,0,,,,2026-12-28-release-1.3.rst
+2026-12-28,kc_slice_eco12,release_1.3_signoff_e130e05,51.6,,3.3,0,0,1184.5,,,2026-12-28-release-1.3.rst
+2026-12-28,kc_slice_eco2,release_1.3_signoff_e130e05,51.6,,3.3,0,0,1184.5,,,2026-12-28-release-1.3.rst
+2026-12-28,all_levels,release_1.3_flat_timing_e130e05_pass,51.5,,3.7,,,,,,2026-12-28-release-1.3.rst
+2026-12-28,all_levels_eco12,release_1.3_flat_timing_eco_e130e05_pass,51.4,,3.9,,,,,,2026-12-28-release-1.3.rst
+2026-12-28,all_levels_eco2,release_1.3_flat_timing_eco_e130e05_pass,51.4,,3.9,,,,,,2026-12-28-release-1.3.rst
+2026-12-28,all_levels_eco12,flat_timing_eco_324497b_pins_moved_pass,60.8,,4.7,,,,,,2026-12-28-release-1.3.rst
+2026-12-28,kc_bank,drc_windows_seeds_0-9_11_18_45_of_45,,,,,0,,,,2026-12-28-release-1.3.rst
+2026-12-28,kc_bank_eco1,drc_windows_seeds_0-3_8_9_11_18_45_of_45,,,,,0,,,,2026-12-28-release-1.3.rst
+2026-12-28,kc_lookup,drc_windows_seed_0_30_of_30,,,,,0,,,,2026-12-28-release-1.3.rst
+2026-12-28,kc_bank_g1300,drc_windows_seeds_0-7_10_11_45_of_45,,,,,0,,,,2026-12-28-release-1.3.rst
+2026-12-28,kc_lookup_g1300,drc_windows_seed_0_30_of_30,,,,,0,,,,2026-12-28-release-1.3.rst
+2026-12-28,kc_slice,drc_windows_seed_0_55_of_246,,,,,0,,,,2026-12-28-release-1.3.rst
+2026-12-28,kc_slice_eco12,drc_windows_seed_0_55_of_246,,,,,0,,,,2026-12-28-release-1.3.rst
+2026-12-28,kc_slice_eco2,drc_windows_seed_0_55_of_246,,,,,0,,,,2026-12-28-release-1.3.rst
+2026-12-28,kc_slice_g1300,final_release_1.2_pins_e130e05,60.1,0.0,5.1,0,0,1258.1,10843,0.112,2026-12-28-release-1.3.rst
+2026-12-28,kc_bank_g1300,release_1.3_signoff_e130e05,35.5,,3.0,0,0,,5620,,2026-12-28-release-1.3.rst
+2026-12-28,kc_lookup_g1300,release_1.3_signoff_e130e05,58.2,,4.2,0,0,,8280,,2026-12-28-release-1.3.rst
+2026-12-28,kc_slice_g1300,release_1.3_signoff_e130e05,64.5,,2.6,0,0,1176.4,10838,,2026-12-28-release-1.3.rst
+2026-12-28,all_levels_g1300,release_1.3_flat_timing_e130e05_pass,34.5,,3.3,,,,,,2026-12-28-release-1.3.rst
+2026-12-28,kc_slice_g1300,drc_windows_seed_0_56_of_246,,,,,0,,,,2026-12-28-release-1.3.rst
+2026-12-28,all_levels,release_1.3_make_signoff_handoff_e130e05_nine_pass,,,,,0,,,,2026-12-28-release-1.3.rst
