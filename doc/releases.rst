@@ -302,7 +302,7 @@ following:
   every signal pin where release 1.2 had it, from a list written from that
   release's top floorplan (``flow/kc_slice/top.pins``). The partitions and
   the ECO 1 bank are built again from the inputs of release 1.2, and their
-  sign-off figures are those of release 1.2.
+  sign-off timing figures are those of release 1.2.
 * Checks: the flat timing of the ECO revision and of ECO 2 alone, in both
   modes at both corners, with two bad cases each (``make flat-timing-eco``).
 * Documents: the idle cycles of INSERT and DELETE, the refusal window of a
