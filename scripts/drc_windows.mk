@@ -11,9 +11,10 @@
 # quarter of an hour on four cores. A seed draws other windows on other
 # layouts, so the seeds are those chosen for release 1.2's GDS files; a
 # list that does not yet cover its GDS names the seeds run so far, and the
-# target then fails, as signoff/pending lists. Release 1.3 keeps the
-# partitions' layouts and rebuilds every top, so the tops have no seeds
-# beyond 0 yet; release 1.2's lists for its tops stand at commit 28611e6.
+# target then fails, as signoff/pending lists. Release 1.3 builds the
+# partitions from release 1.2's inputs, and their seeds draw every window of
+# its GDS files too; every top was laid out again, so the tops have no seeds
+# beyond 0 yet, and release 1.2's lists for its tops stand at commit 28611e6.
 DRC_PYTHON ?= $(or $(PYTHON_EXE),python3)
 DRC_CONFIGS := kc_bank kc_bank.eco1 kc_lookup kc_slice kc_slice.eco12
 # Each configuration's seeds beyond 0; its build folder is its name with _
@@ -27,8 +28,8 @@ drc_seeds.kc_slice.eco12  :=
 # A grade's configurations are named LEVEL.GRADE, and their runs and layouts
 # stand under the level's own name in the grade's build folder. Each grade
 # has its own seeds, chosen by the windows that each draws on the grade's
-# GDS. The grade's bank seeds cover its release 1.2 GDS; its top's further
-# seeds have not been run.
+# GDS. The grade's bank seeds cover its GDS of releases 1.2 and 1.3; its
+# top's further seeds have not been run.
 drc_seeds.kc_bank.g1300   := 1 2 3 4 5 6 7 10 11
 drc_seeds.kc_lookup.g1300 :=
 drc_seeds.kc_slice.g1300  :=
